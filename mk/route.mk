@@ -14,9 +14,13 @@ $(BUILD)/scan/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/place/$(DESIGN).odb $(PN
 # CLOCK TREE
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/cts/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/scan/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/clock.tcl)
+# The tree and the functional repair (clock.tcl) leave the tree stage;
+# hold repair in the test modes (hold.tcl) follows in a session of its own.
+$(BUILD)/cts/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/scan/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/hold.tcl)
 	@mkdir -p $(@D)
-	$(OPENROAD) flow/$(DESIGN)/clock.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; rm -f $@; exit 1)
+	rm -f $@
+	$(OPENROAD) flow/$(DESIGN)/clock.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	$(OPENROAD) flow/$(DESIGN)/hold.tcl > $(@D)/hold.log 2>&1 || (tail -20 $(@D)/hold.log; rm -f $@; exit 1)
 
 # ROUTING
 # The stage stops after global routing on overflow or on a setup miss of

@@ -356,8 +356,44 @@ proc check_design_rules {} {
     lappend faults "$loose supply pins are on no net"
   }
 
+  set bare [unbuffered_ports]
+  if {[llength $bare] > 0} {
+    lappend faults "[llength $bare] ports meet logic without a buffer, such as [lrange $bare 0 4]"
+  }
+
   if {[llength $faults] > 0} {
     error "design checks failed: [join $faults {; }]"
   }
-  puts "Design checks: every endpoint constrained, [llength $macros] macros legal, every supply pin connected"
+  puts "Design checks: every endpoint constrained, [llength $macros] macros legal, every supply pin connected, every port buffered"
+}
+
+# PORT BUFFERS
+# Each signal port with a load or a driver must meet exactly one buffer or
+# delay cell and nothing else, so that the integrator's driver and load
+# see one known pin. Ports on no net, or on a net with no cell, are unused
+# and left out. Before the tree is built, the clock ports have no buffer
+# yet and are left out too.
+proc unbuffered_ports {} {
+  set clock_ports {}
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    foreach clock [all_clocks] {
+      foreach source [$clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getITermCount] == 0
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1 || ![string match {[BH][UB]*} [$master getName]]} {
+      lappend bare [$bterm getName]
+    }
+  }
+  return $bare
 }

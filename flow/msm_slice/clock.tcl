@@ -45,11 +45,14 @@ foreach gate [$block getInsts] {
 puts "Macro branches: [llength $branches]"
 
 # CLOCK TREE
+# Sink clusters of at most 16 registers within 30 um keep the leaf nets
+# short; the trunk is buffered every 40 um.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 40 -repair_clock_nets -apply_ndr none
 step_done tree $start
 
 # CLOCK ROOT
@@ -72,10 +75,7 @@ set box [[lindex [$port getBPins] 0] getBBox]
 $root setLocation [[$block getCoreArea] xMin] [$box yMin]
 $root setPlacementStatus PLACED
 
-# MACRO BRANCHES
-# Each bank macro gets a buffer of its own. A retry clock gate, upsized
-# from ICGx1 to ICGx4, drives one buffer for each facing pair, since its
-# gated net spans the whole row of retry macros.
+# NEW CLOCK BUFFERS
 proc centre {iterms} {
   set x 0.0
   set y 0.0
@@ -102,6 +102,74 @@ proc add_clock_buffer {master name iterms} {
   return $inst
 }
 
+# LONG CLOCK NETS
+# Some nets of the tree's upper levels span over 100 um, where the wire
+# alone gives more than 80 ps of transition at SS. The loads of each such
+# net are split in two halves across its longer side, and each half gets a
+# buffer at its centre. The halves then arrive about one buffer later,
+# which hold repair allows for.
+proc split_clock_net {net name} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set points {}
+  foreach iterm $loads {
+    lappend points [list [lindex [centre [list $iterm]] $axis] $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set index 0
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set iterms [lmap point $group {lindex $point 1}]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set buffer [add_clock_buffer BUFx12f_ASAP7_75t_L ${name}_$index $iterms]
+    [lindex [signal_inputs $buffer] 0] connect $net
+    incr index
+  }
+}
+
+proc split_long_nets {first} {
+  set split $first
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set long {}
+    foreach port {clk hclk} {
+      foreach net [clock_tree_nets $port] {
+        set loads 0
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          incr loads
+          set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+          set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > 80.0 && $loads >= 2 && [driver_of $net] ne ""} {
+          lappend long $net
+        }
+      }
+    }
+    foreach net $long {
+      split_clock_net $net clock_split_$split
+      incr split
+    }
+  }
+  return $split
+}
+
+set split [split_long_nets 0]
+puts "Long clock nets split: $split"
+step_done long_nets $start
+
+# MACRO BRANCHES
+# Each bank macro gets a buffer of its own. A retry clock gate, upsized
+# from ICGx1 to ICGx4, drives one BUFx12f for each facing pair, since its
+# gated net spans the whole row of retry macros and the macros' clock pins
+# are heavy.
 set index 0
 set rooted {}
 foreach branch $branches {
@@ -115,7 +183,7 @@ foreach branch $branches {
       dict lappend pairs [expr {[dict get [macro_slot [$iterm getInst]] slice] / 2}] $iterm
     }
     dict for {pair iterms} $pairs {
-      set buffer [add_clock_buffer BUFx6f_ASAP7_75t_L macro_clock_${index}_$pair $iterms]
+      set buffer [add_clock_buffer BUFx12f_ASAP7_75t_L macro_clock_${index}_$pair $iterms]
       [lindex [signal_inputs $buffer] 0] connect [[$gate findITerm GCLK] getNet]
     }
     dict set branch root [$gate findITerm CLK]
@@ -190,60 +258,57 @@ proc mean_arrival {insts corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Tap points: the root net and every net of the clk tree that a tree buffer
-# drives, never a net of the macro branches.
-proc tap_points {} {
-  set taps {}
-  foreach net [clock_tree_nets clk] {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-      lappend taps [list $net 0.0 [$box xMin] [$box yMin]]
-      continue
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match macro_clock_* [$inst getName]]} {
-      continue
-    }
-    set time [arrival $driver slow]
-    if {$time ne ""} {
-      lassign [$inst getLocation] x y
-      lappend taps [list $net $time $x $y]
+# Tap points of a branch: the clock nets above its feeding registers, from
+# their leaf nets up to the root, so that the macro and its registers share
+# as much of the tree as they can.
+proc ancestor_taps {registers} {
+  set found {}
+  foreach inst $registers {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[llength [signal_inputs $cell]] != 1} {
+        break
+      }
+      if {![dict exists $found $net]} {
+        set time [arrival $driver slow]
+        if {$time ne ""} {
+          lassign [$cell getLocation] x y
+          dict set found $net [list $net $time $x $y]
+        }
+      }
+      set net [[lindex [signal_inputs $cell] 0] getNet]
     }
   }
-  return $taps
+  return [dict values $found]
 }
 
-# The wire from a far tap costs delay and slew, 0.5 ps/um in the choice,
-# and a tap beyond 60 um is taken only when none is nearer.
+# The wire from a far tap costs delay and slew, 0.2 ps/um in the choice.
 proc best_tap {taps wanted location} {
   lassign $location x y
-  foreach radius {60.0 1e9} {
-    set best ""
-    set best_cost 0
-    foreach tap $taps {
-      lassign $tap net time tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-      if {$distance > $radius} {
-        continue
-      }
-      set cost [expr {abs($time - $wanted) + 0.5 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best ne ""} {
-      return $best
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+    set cost [expr {abs($time - $wanted) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
     }
   }
-  error "no clock tap found"
+  if {$best eq ""} {
+    error "no clock tap found"
+  }
+  return $best
 }
 
 estimate_parasitics -placement
 set macro_lead 50.0                   ;# ps ahead of the feeding registers, SS
-set taps [tap_points]
-puts "Tap points: [llength $taps]"
 set targeted {}
 foreach branch $branches {
   set nets {}
@@ -256,27 +321,61 @@ foreach branch $branches {
   }
   set registers [cone_registers [lsort -unique $nets] back]
   dict set branch registers $registers
+  dict set branch taps [ancestor_taps $registers]
   dict set branch target [expr {[mean_arrival $registers slow] - $macro_lead}]
   dict set branch delay [expr {[dict get $branch gate] eq "" ? 25.0 : 70.0}]
   lappend targeted $branch
 }
 set branches $targeted
 
-# Each round measures the branch's own delay for the next choice of tap.
-for {set round 0} {$round < 3} {incr round} {
+# Each branch is fed by a chain of three BUFx12f from its tap: one beside
+# the tap, which keeps the tap's own net short, and two at a third and two
+# thirds of the way to the branch, so that no wire of the chain is longer
+# than a third of the distance. Each round measures the branch's delay,
+# chain included, for the next choice of tap.
+set fed {}
+set index 0
+foreach branch $branches {
+  set root [dict get $branch root]
+  if {[$root getNet] ne "NULL"} {
+    $root disconnect
+  }
+  set far [add_clock_buffer BUFx12f_ASAP7_75t_L macro_relay_${index}_b [list $root]]
+  set near [add_clock_buffer BUFx12f_ASAP7_75t_L macro_relay_${index}_a [signal_inputs $far]]
+  set feed [add_clock_buffer BUFx12f_ASAP7_75t_L macro_feed_$index [signal_inputs $near]]
+  dict set branch feed $feed
+  dict set branch relays [list $near $far]
+  lappend fed $branch
+  incr index
+}
+set branches $fed
+
+for {set round 0} {$round < 4} {incr round} {
   set placed {}
   foreach branch $branches {
-    set root [dict get $branch root]
+    set feed [dict get $branch feed]
+    set input [lindex [signal_inputs $feed] 0]
     set wanted [expr {[dict get $branch target] - [dict get $branch delay]}]
-    set tap [best_tap $taps $wanted [centre [list $root]]]
-    if {[$root getNet] ne "NULL"} {
-      $root disconnect
+    lassign [best_tap [dict get $branch taps] $wanted [centre [list [dict get $branch root]]]] tap time x y
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
-    $root connect $tap
+    $input connect $tap
+    $feed setLocation $x $y
+    lassign [centre [list [dict get $branch root]]] root_x root_y
+    foreach relay [dict get $branch relays] share {1 2} {
+      $relay setLocation [expr {round($x + ($root_x - $x) * $share / 3.0)}] [expr {round($y + ($root_y - $y) * $share / 3.0)}]
+    }
     dict set branch tap $tap
     lappend placed $branch
   }
   set branches $placed
+  # Once the branches carry the clock, long nets of their own (the gated
+  # nets) are split as the tree's were, and later rounds allow for that.
+  if {$round == 1} {
+    set split [split_long_nets $split]
+    puts "Long clock nets split, branches included: $split"
+  }
   estimate_parasitics -placement
   set measured {}
   foreach branch $branches {
@@ -290,29 +389,114 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set branches $measured
 }
+
+# The branches load their taps, the root net among them, so the long nets
+# are looked for once more. A split here delays all of a net's loads alike.
+set split [split_long_nets $split]
+puts "Long clock nets split, after the branches: $split"
 step_done macro_branches $start
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 50 ps of the mean
+# register arrival of its clock at every corner. A port register of clk
+# more than 30 ps from the mean at SS moves to a leaf net within 25 um of
+# it whose registers arrive nearer the mean, at most four to a leaf net.
+proc port_register_set {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [regexp {^(clk|hclk|rst_n|scan_|test_mode)} $name]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+    foreach inst [cone_registers [list [$bterm getNet]] $direction] {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
+}
+
+estimate_parasitics -placement
+set mean [lindex [dict get [register_arrivals] clk slow] 1]
+set leaves {}
+foreach net [clock_tree_nets clk] {
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]
+      || [string match macro_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set time [arrival $iterm slow]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {[llength $times] > 0} {
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves $net [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y 0]
+  }
+}
+set moved 0
+foreach inst [port_register_set] {
+  set pin [$inst findITerm CLK]
+  if {[clock_source $pin] ne "clk"} {
+    continue
+  }
+  set time [arrival $pin slow]
+  if {$time eq "" || abs($time - $mean) <= 30.0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_cost [expr {abs($time - $mean) - 5.0}]
+  dict for {net leaf} $leaves {
+    lassign $leaf leaf_time leaf_x leaf_y added
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
+    if {$distance > 25.0 || $added >= 4} {
+      continue
+    }
+    set cost [expr {abs($leaf_time - $mean) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    $pin disconnect
+    $pin connect $best
+    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    incr moved
+  }
+}
+puts [format "Port registers moved to other leaf nets: %d (mean %.1f ps at SS)" $moved $mean]
+step_done port_registers $start
 
 # TIMING REPAIR
 # The port budgets follow the built tree, so the SDC is read again. Hold is
-# repaired with scan_en free, so that the shift paths get their buffers
-# too, and with a margin for the 10 ps of hold uncertainty of the B
-# stepping.
+# repaired with scan_en free, so that the shift paths between scan flops
+# get their buffers too, and with a margin of 15 ps for what routing adds.
+# The test modes follow in their own session (hold.tcl). No repair removes
+# a buffer, since the port buffers must stay.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 step_done setup_repair $start
 
 # The HB delay cells, which the placement list bars, give about twice the
 # delay of a BUFx2 for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -skip_buffer_removal
 
-# The slower delay cells leave some transitions over the limit. The repair
-# of those can cost a little hold, which a second pass restores.
-repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# The slower delay cells leave some transitions over the limit. They are
+# repaired to 20% under it, for the wires that routing adds, and a second
+# pass restores the hold that this costs.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -skip_buffer_removal
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
 step_done hold_repair $start
@@ -342,15 +526,8 @@ close $report
 
 # Port registers against the mean register arrival of their clock.
 set port_registers {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [regexp {^(clk|hclk|rst_n|scan_|test_mode)} $name]} {
-    continue
-  }
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
-  foreach inst [cone_registers [list [$bterm getNet]] $direction] {
-    dict set port_registers $inst 1
-  }
+foreach inst [port_register_set] {
+  dict set port_registers $inst 1
 }
 set arrivals [register_arrivals]
 set report [open $build_dir/cts/port_registers.rpt w]
@@ -382,5 +559,5 @@ close $report
 
 report_backend cts
 report_stage_timing cts
-save_stage cts
+save_stage tree
 stage_done cts $start

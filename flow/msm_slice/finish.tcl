@@ -48,6 +48,15 @@ foreach net [$block getNets] {
 }
 puts "Net names: $renamed renamed apart from instances"
 
+# PORT BUFFERS
+# Sign-off wants a buffer at each port that switches; a repair that took
+# one away stops the flow here rather than there.
+set ::clock_tree_built 1
+set bare [unbuffered_ports]
+if {[llength $bare] > 0} {
+  error "[llength $bare] ports meet logic without a buffer, such as [lrange $bare 0 4]"
+}
+
 # FINAL VIEWS
 write_db $dir/$design.odb
 write_def $dir/$design.def

@@ -23,10 +23,18 @@ foreach group [$region getGroups] {
 }
 odb::dbRegion_destroy $region
 
+# PORT BUFFERS
+# Every input and output gets a buffer beside its pin: the repair does not
+# mend the slew at an output port, and the integrator's driver should see
+# one pin load at an input. The test ports are released from their case
+# analysis first, since buffer_ports leaves constant inputs alone. The
+# scan ports get theirs when the chains are stitched, and the clock roots
+# from the tree.
+unset_case_analysis [get_ports $case_ports]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports $case_ports]
+
 # DESIGN REPAIR
-# The repair does not mend the slew at an output port, so every output
-# gets a buffer beside its pin first.
-buffer_ports -outputs
 repair_released $case_ports
 puts [format "STEP repair %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 

@@ -14,7 +14,10 @@ set_dont_use $dont_use
 # The M7 routing blockages from the floorplan stay in the database. M2 and
 # M3 are derated harder than the stock 0.25, which moves wiring up and
 # spares the detailed router on the crowded low layers.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Clock nets keep to M4 to M7, whose wires have a third to a half of the
+# resistance of M2 and M3: on M2 and M3 the tree's longer nets broke the
+# clock transition limit after routing, though the estimate on M5 met it.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.2
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -24,7 +27,47 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $dir/
 }
 step_done global_route $start
 
+# REPAIR ON THE GLOBAL ROUTES
+# The routed wires are longer than the placement's estimate, which breaks
+# transitions on the nets of weak delay cells and moves hold and setup.
+# Transitions are repaired to 10% under the limit, then setup, then hold in
+# the functional mode with a margin of 10 ps; the cells that moved are
+# legalised and their nets routed again. No repair removes a buffer, since
+# the port buffers must stay.
 estimate_parasitics -global_routing
+set report [open $dir/repair.rpt w]
+proc repair_figures {report label} {
+  puts $report [format "%s setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f slew_violations %d" $label \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+}
+repair_figures $report before
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_figures $report after_design
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
+set_dont_use $dont_use
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_figures $report after_timing
+close $report
+connect_supplies
+set bare [unbuffered_ports]
+if {[llength $bare] > 0} {
+  puts "ROUTE STOP [llength $bare] ports meet logic without a buffer, such as [lrange $bare 0 4]"
+  exit 1
+}
+step_done global_route_repair $start
+
 set wns [sta::worst_slack -max -corner slow]
 set report [open $dir/global_route.rpt w]
 puts $report [format "setup_wns_ss_ps %.1f" $wns]
