@@ -435,3 +435,15 @@ a stand-in group in which every word is added modulo p:
 so after a job each bucket holds the identity plus the sums of its signed
 points' x and y words, and its update count in both ZZ and ZZZ. Every lost, repeated or misrouted update
 and every wrong negation then shows in the drained buckets.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen. The layout runs after the first synthesis
+(runs 3 to 7 in ``runs/README.rst``) called for no change to it. A later
+change needs a reason from a timing or sign-off report, a finding in
+``doc/design_review.rst`` or a failing test, named in its commit message
+and listed here, and the bench, coverage and mutant runs are repeated
+after it.
+
+Changes after the freeze: none.

@@ -2,7 +2,7 @@ ROUTE_FLOW := $(sort $(PNR_FLOW) flow/lib/backend.tcl)
 KIT_GDS    := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
               $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: scan cts route final gds
+.PHONY: scan cts route eco final gds
 
 # SCAN
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -34,10 +34,18 @@ $(BUILD)/route/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/cts/$(DESIGN).odb $(PNR
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/$(DESIGN)/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; rm -f $@; exit 1)
 
+# ECO
+# The last hold and transition misses, mended on the routed database.
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/route/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/eco.tcl)
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; rm -f $@; exit 1)
+
 # FILL AND FINAL VIEWS
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/route/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/finish.tcl)
+$(BUILD)/final/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/eco/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/finish.tcl)
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/$(DESIGN)/finish.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; rm -f $@; exit 1)
 

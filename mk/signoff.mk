@@ -2,6 +2,8 @@
 
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 SIGNOFF_THREADS ?= 4
+# --record on a full run writes runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS   ?=
 OWN             := build/ownchecks
 FINAL_ODB       := $(BUILD)/final/$(DESIGN).odb
 FINAL_NETLIST   := $(BUILD)/final/$(DESIGN).v
@@ -19,7 +21,7 @@ OWN_CHECKS := check-scan check-reset-x check-clock-slew check-vt check-hold-shar
 # on a line of its own, so that make -n never starts it.
 signoff: final gds
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(OWN)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	echo $$? > $(OWN)/signoff.status; tail -1 $(SIGNOFF_OUT).log
 	$(MAKE) --no-print-directory -k own-checks; echo $$? > $(OWN)/own_checks.status
 	@test "$$(cat $(OWN)/signoff.status) $$(cat $(OWN)/own_checks.status)" = "0 0"

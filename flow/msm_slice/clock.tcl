@@ -371,10 +371,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set branches $placed
   # Once the branches carry the clock, long nets of their own (the gated
-  # nets) are split as the tree's were, and later rounds allow for that.
-  if {$round == 1} {
+  # nets) are split as the tree's were; once they have their taps, the
+  # nets that they load (the root net among them) are looked at again. The
+  # last round allows for both.
+  if {$round == 1 || $round == 2} {
     set split [split_long_nets $split]
-    puts "Long clock nets split, branches included: $split"
+    puts "Long clock nets split in round $round, branches included: $split"
   }
   estimate_parasitics -placement
   set measured {}
@@ -389,11 +391,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set branches $measured
 }
-
-# The branches load their taps, the root net among them, so the long nets
-# are looked for once more. A split here delays all of a net's loads alike.
-set split [split_long_nets $split]
-puts "Long clock nets split, after the branches: $split"
 step_done macro_branches $start
 
 # PORT REGISTERS

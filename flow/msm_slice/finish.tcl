@@ -4,7 +4,7 @@ set start [clock milliseconds]
 set dir $build_dir/final
 file mkdir $dir
 
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # FILL
