@@ -9,7 +9,11 @@ Ports
 -----
 
 Every port with a budget is registered at the block edge. Budgets count from
-the mean clock arrival at the registers.
+the mean clock arrival at the registers. Each input meets one buffer beside
+its pin and each output is driven by one, so a port presents one cell pin to
+the integrator; the clock ports meet the root buffers of their trees. The
+constraints assume a BUFx2 driving each input, 5 fF on each adder port
+output and 10 fF on every other output.
 
 .. list-table::
    :header-rows: 1
