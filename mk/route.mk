@@ -40,7 +40,9 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/route/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/$(DESIGN)/eco.tcl)
 	@mkdir -p $(@D)
-	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; rm -f $@; exit 1)
+	rm -f $@
+	ECO_STEP=test $(OPENROAD) flow/$(DESIGN)/eco.tcl > $(@D)/eco_test.log 2>&1 || (tail -20 $(@D)/eco_test.log; exit 1)
+	ECO_STEP=func $(OPENROAD) flow/$(DESIGN)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; rm -f $@; exit 1)
 
 # FILL AND FINAL VIEWS
 final: $(BUILD)/final/$(DESIGN).odb
