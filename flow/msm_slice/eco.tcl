@@ -244,7 +244,36 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt
 step_done global_route $start
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+# The detailed router can stop on a pin without an access point
+# (DRT-1231) on a net that the ECO did not touch. That net loses its wires
+# too, and the router starts again, at most eight times.
+for {set attempt 1} {1} {incr attempt} {
+  set log $dir/detailed_route_$attempt.log
+  if {![catch {tee -file $log {detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ ""} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "detailed route failed on $pin, which the database does not have"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: detailed route stopped on $pin, net [$net getName] routed again (attempt $attempt)"
+  set report [open $dir/eco.rpt a]
+  puts $report "access_retry [$net getName]"
+  close $report
+}
 step_done detailed_route $start
 save_stage eco
 
