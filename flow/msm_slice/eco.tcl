@@ -249,7 +249,7 @@ step_done global_route $start
 # too, and the router starts again, at most eight times.
 for {set attempt 1} {1} {incr attempt} {
   set log $dir/detailed_route_$attempt.log
-  if {![catch {tee -file $log {detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  if {![catch {tee -file $log [list detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
     break
   }
   set file [open $log]
