@@ -56,6 +56,51 @@ delayed the retry read branch so that it led its registers by 2 ps at SS
 Results after the tree and repair
 ---------------------------------
 
-See the table in ``runs/README.rst`` (row 7) and the figures below, from
-``build/msm_slice/cts/figures.rpt``, ``macro_clocks.rpt`` and
-``port_registers.rpt`` of the final tree run.
+From ``build/msm_slice/cts/`` of the tree run at commit b06f54c (placement
+parasitics, clock wires on M5; ``figures.rpt``, ``macro_clocks.rpt``,
+``port_registers.rpt``, ``test_hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 7
+   * - setup WNS at SS (``func``)
+     - +3.2 ps
+     - +32.7 ps
+   * - hold WNS at FF (``func``)
+     - +0.7 ps
+     - +9.0 ps
+   * - hold in ``shift`` at FF, before and after its repair
+     - not repaired
+     - -62.0 ps, then +15.0 ps (340 delay cells)
+   * - hold in ``capture`` at FF, before and after its repair
+     - not repaired
+     - +10.2 ps, then +15.0 ps (108 delay cells)
+   * - hold buffers in ``func``
+     - 5,916 (6.45% of cell area)
+     - 4,310 (4.82%)
+   * - worst clock transition at SS
+     - 158.9 ps
+     - 85.5 ps (``macro_clock_8/Y``)
+   * - ``clk`` register arrivals at SS
+     - 279 to 380 ps
+     - 311 to 409 ps, mean 347 ps
+   * - ``clk`` register arrivals at FF
+     - 181 to 260 ps
+     - 193 to 261 ps, mean 218 ps
+   * - port registers from the mean (4,112 on ``clk``)
+     - 34.8 ps at SS
+     - -36.4 ps at SS, -25.0 ps at FF (75 moved to another leaf)
+   * - bank macros ahead of their registers at SS
+     - bank 0: 28 to 85 ps; bank 1: 64 to 93 ps behind
+     - 29 to 79 ps (bank 0: 29 to 52; bank 1: 30 to 79)
+   * - same at FF
+     -
+     - 22 to 53 ps
+   * - retry macros (both clock gates) ahead at SS, FF
+     -
+     - 52 ps, 32 ps
+
+The ``hclk`` tree (66 registers) spreads over 3.7 ps.

@@ -79,3 +79,13 @@ that the stage does not have.
      - 0 (sign-off drc)
      - 9,603
      - ``06-first-signoff.rst``
+   * - 7
+     - b06f54c
+     - placement, scan, clock tree and repair in all modes
+     - +32.7
+     - 0
+     - +9.0
+     - -
+     - -
+     - 9,130
+     - ``07-clock-tree.rst``
