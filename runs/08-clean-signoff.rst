@@ -1,0 +1,122 @@
+Run 8: make signoff from a clean checkout
+=========================================
+
+A fresh clone of commit 209556d with an empty build folder, built by::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--record
+
+The back end ran at 8 threads. The clone took the ECO stage's fixes as they
+were committed (the first two tries of that stage stopped, see below); every
+earlier stage ran once, from synthesis on. A second build in the working
+folder at the same commits gave byte-identical netlists, floorplan and
+routed DEF, so the flow repeats at a fixed thread count.
+
+Routing
+-------
+
+Global route on M2 to M7, with clock nets kept to M4 to M7 and the M7
+blockages in place, had no overflow (M2 32.7%, M3 34.7% of capacity,
+24.9% over all layers) and took 7 minutes. The repair on the global routes
+(20 minutes) then ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS at SS
+     - hold WNS at FF
+     - transitions over 135 ps
+   * - global route
+     - +30.7 ps
+     - -12.1 ps
+     - 398
+   * - transition repair (780 buffers, 34 resized)
+     - +37.1 ps
+     - -12.4 ps
+     - 33
+   * - setup and hold repair
+     - +37.1 ps
+     - +7.8 ps
+     - 0
+
+Detailed route converged in seven iterations (16,409, 1,533, 937, 6, 1, 1,
+0 violations) in 44 minutes. Extracted with the kit's RC rules, both
+corners: setup +57.2 ps at SS, hold -20.1 ps at FF (11 endpoints, all
+``u_writeback.write_data`` D pins and one bank 1 write-data pin), 62
+transitions over 150 ps at SS (bank 1 write-data nets and their buffers),
+three clock nets over 100 ps (153, 127 and 112 ps; placement's estimate of
+the same nets was 75 ps), ``clk`` register arrivals 283 to 425 ps at SS.
+
+ECO
+---
+
+The first try of the ECO stage, with the repair on global-route
+parasitics, stopped in hold repair (RSZ-0074: no tree could be built from
+the global routes for a buffer's net). The stage now times on the
+extracted parasitics alone. Its second try stopped in detailed routing on
+a scan-enable pin without an access point (DRT-1231), on a net the ECO had
+not touched; the stage now routes such a net again and retries, and its
+third try converged to 0 violations but stopped writing its report to an
+unsubstituted path. The fourth is the one in this run.
+
+From ``build/msm_slice/eco/eco.rpt`` (hold at FF, transitions at SS, timed
+on the route's extraction; new nets without wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - hold WNS
+     - setup WNS
+     - transitions over 150 ps
+   * - before, ``shift``
+     - -20.1 ps
+     - 
+     - 62
+   * - after ``shift`` and ``capture`` hold repair
+     - +5.0 ps
+     - 
+     - 62
+   * - ``func``, after clock splits, transition and hold repair
+     - +5.2 ps
+     - +80.1 ps
+     - 2
+
+The ECO split three clock nets (5 BUFx12f), and changed 175 cells in all;
+293 nets were routed again. The retried detailed route converged in 38
+minutes (3,092 violations after its first pass, then 0). Extracted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (route stage)
+     - after the ECO
+   * - setup WNS at SS, ``func``
+     - +57.2 ps
+     - +52.9 ps
+   * - hold WNS at FF, ``func``
+     - -20.1 ps (11 endpoints)
+     - +5.3 ps
+   * - transitions over 150 ps at SS, ``func``
+     - 62
+     - 80
+   * - worst clock transition at SS
+     - 152.9 ps
+     - 103.1 ps (``eco_clock_1/A``)
+   * - ``clk`` register arrivals at SS
+     - 283 to 425 ps
+     - 283 to 422 ps
+   * - hold buffers
+     - 4,880 (5.35% of cell area)
+     - 4,926 (5.39%)
+
+The transitions got worse, not better. The repair timed its new nets
+without wires, so it sized the 96 buffers that it put on long nets
+(``wire*``) for no wire load, and legalisation around locked cells moved
+some of them away from their loads: 38 of the 80 misses are at ``wire*``
+outputs, up to 344 ps, and 34 at the placement buffers they drive. A second
+ECO round on this database, timed on its own extraction, is the fix; it has
+not been run.
+
+RESULTS
