@@ -119,4 +119,58 @@ outputs, up to 344 ps, and 34 at the placement buffers they drive. A second
 ECO round on this database, timed on its own extraction, is the fix; it has
 not been run.
 
-RESULTS
+Sign-off
+--------
+
+``signoff run signoff/msm_slice.toml -j 14 --record`` on the final database
+and GDS, in ``func``, ``shift`` and ``capture`` at SS, TT and FF, took 101
+minutes. Its verdict was SIGNOFF FAIL: 24 checks passed; slack, clocks and
+record failed only on their rows in ``signoff/pending``, which this run made
+obsolete (the rows are gone now); electrical stayed open on its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - size, structure, design, bench, coverage, mutants, equiv, rtl,
+       gatesim, crossings
+     - pass
+     - 47,212 cells after synthesis (43,268 logic cells), 11,131
+       registers; 994 updates per kcycle on the workload
+   * - placement, macros, grid, routing, parasitics, corners, drc, lvs
+     - pass
+     - DRC: 0 markers beyond the 103,002 of rules that stock blocks also
+       break
+   * - slack
+     - pass in all 54 items (setup, hold, recovery, removal, gating, pulse
+       width in every mode and corner)
+     - setup +52.9 ps, hold +5.3 ps
+   * - clocks
+     - pass in all 24 items
+     - port registers at most 40.9 ps from the mean at SS in ``func``
+       (bar 50 ps), 83.3 ps in the test modes (bar 500 ps); register clock
+       pins at most 26.9 ps at TT (bar 60 ps); register arrivals 323 ps on
+       average at SS, spread 139.9 ps
+   * - electrical
+     - open (fail in 9 of 19 items)
+     - 80 pins over 150 ps at SS in every mode, 45 at TT, 6 at FF; worst
+       346 ps at ``adder_req_bucket[380]_reg/D``; no capacitance or fanout
+       miss; every port buffered
+   * - sdc, constrained, exceptions, goals
+     - pass
+     -
+   * - power, ir
+     - pass
+     - 227.8 mW on the workload at TT (177.0 mW of it the macros' estimate);
+       static drop 0.94% on VDD, 0.92% on VSS, against 3%
+   * - record
+     - figures written to ``runs/signoff.csv``
+     -
+   * - lock
+     - not applicable in the clone, which has no locked copy beside it; in
+       the working folder ``--only lock`` passed (2 of 2)
+     -
+
+OWN_CHECKS

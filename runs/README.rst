@@ -89,3 +89,13 @@ that the stage does not have.
      - -
      - 9,130
      - ``07-clock-tree.rst``
+   * - 8
+     - 209556d, clean checkout
+     - ``make signoff``: routed, ECO, GDS, sign-off in all modes
+     - +52.9
+     - 0
+     - +5.3
+     - 0
+     - 0 (sign-off drc)
+     - 9,343
+     - ``08-clean-signoff.rst``
