@@ -11,6 +11,10 @@ earlier stage ran once, from synthesis on. A second build in the working
 folder at the same commits gave byte-identical netlists, floorplan and
 routed DEF, so the flow repeats at a fixed thread count.
 
+Synthesis of the unchanged RTL gave 47,212 cells (8.1% SLVT), against
+47,554 in run 3; the cause of the difference was not traced. The clean
+clone and the working folder gave the same netlist.
+
 Routing
 -------
 
@@ -173,4 +177,30 @@ obsolete (the rows are gone now); electrical stayed open on its row.
        the working folder ``--only lock`` passed (2 of 2)
      -
 
-OWN_CHECKS
+Own checks
+----------
+
+``make own-checks``, run by ``make signoff`` after the command, on the same
+database and on sign-off's extraction; all passed:
+
+* scan shift: all 16 chains shift (11,121 flops, 60 to 738 a chain), each
+  inverting once a flop;
+* four-state reset simulation of the synthesised netlist (Icarus): all 7
+  control outputs known after both resets (Icarus cannot build the RTL, so
+  only the netlist was simulated);
+* clock transition on every clock pin, in every mode: 103.1 ps at SS,
+  101.7 ps at TT and under that at FF, worst at ``eco_clock_1/A``, against
+  110 ps;
+* SLVT share 2.3% of standard cells (limit 32%);
+* hold buffers 4,926 cells, 5.38% of standard-cell area (limit 10%);
+* utilisation 49.10% at placement, 2.10 points over the floorplan's 47%;
+* M7 reserve: 8 stripes over 33.99% of the core width, no signal wire in
+  it.
+
+Next
+----
+
+The one open sign-off item is the transition limit. A second ECO round on
+this database, timed on its own extraction, would size the ``wire*``
+buffers for their wires; the ECO's first round should time its new nets
+with estimated wires as well.
