@@ -440,7 +440,7 @@ RTL freeze
 ----------
 
 The RTL in ``rtl/`` is frozen. The layout runs after the first synthesis
-(runs 3 to 7 in ``runs/README.rst``) called for no change to it. A later
+(runs 3 to 8 in ``runs/README.rst``) called for no change to it. A later
 change needs a reason from a timing or sign-off report, a finding in
 ``doc/design_review.rst`` or a failing test, named in its commit message
 and listed here, and the bench, coverage and mutant runs are repeated
