@@ -8,11 +8,13 @@ what the chip integrator needs to place, route, power and time it. The
 function, ports and registers are in *Figurine-MSM slice specification*
 and *msm_slice interface*.
 
-Every figure below comes from run 8 in ``runs/README.rst`` (built from
-commit 209556d), from its final database ``build/msm_slice/final/msm_slice.odb``
-or from the views that ``make views`` wrote from that database. The B
-stepping's views are written the same way once its database exists; none
-have been written yet, so nothing here is measured on B.
+Every figure below comes from run 11 in ``runs/README.rst`` (built from
+commit 8521e7a), from its final database ``build/msm_slice/final/msm_slice.odb``,
+from the sign-off run of that database, or from the views that
+``make views-a`` wrote from it at commit 9fde990. The timing figures of the
+views are printed by ``scripts/views_summary.py`` from the models and clock
+reports. The B stepping's views are written the same way from its own
+database; the figures here are A's.
 
 Views
 -----
@@ -36,13 +38,13 @@ every net to 110 ps.
        obstructions described under Routing over the block
    * - ``msm_slice.v``
      - netlist without fill and tap cells, the same convention as the final
-       stage's netlist (for run 8 the two files are identical)
+       stage's netlist (for run 11 the two files are identical)
    * - ``msm_slice_SS.lib``, ``_TT``, ``_FF``
      - timing models in the functional mode, one corner each, with VDD and
        VSS as pg_pins
    * - ``msm_slice_SS.spef``, ``_TT``, ``_FF``
      - parasitics of the kit's RC rules; the kit has one RC set, so the
-       three files carry the same extraction (for run 8 the same as
+       three files carry the same extraction (for run 11 the same as
        sign-off's, apart from the date in the header)
    * - ``msm_slice_func.sdc``, ``_shift``, ``_capture``
      - each mode's constraints as the timer reads them, written flat, in
@@ -72,7 +74,7 @@ Pins
 Pin shapes reach 0.24 um in from the die edge and are as wide as their
 layer's wire (0.024 um on M4 and M5, 0.032 um on M6). Positions are pin
 centres along the edge, from the die's south-west corner (x on the north
-and south edges, y on the east and west edges), from the abstract of run 8.
+and south edges, y on the east and west edges), from the abstract of run 11.
 Each group is spread evenly over its span, bit 0 first, and every pin is
 snapped to its layer's track, so the pitch is a mean.
 
@@ -175,7 +177,7 @@ the block:
 The stripes stand at a pitch of 27.965 um (the die width over eight) and
 each is a third of it wide, 9.32 um. They cover 34.0% of the core width and
 hold 1,162 of the 3,428 M7 tracks over the core, with no signal wire of the
-block in them (run 8's M7 own check). The view script stops if a supply
+block in them (run 11's M7 own check). The view script stops if a supply
 strap or via of the block touches them. The top may use them for M7 wires
 only, because M6 and M8 are obstructed beneath and above.
 
@@ -199,11 +201,11 @@ at a 5.4 um pitch and its core grid down to the cell rails.
      - 20
      - 6.96 + 10.8 k, k = 0 to 19
 
-The specification's limit on static IR drop is 3% per rail. Run 8's
+The specification's limit on static IR drop is 3% per rail. Run 11's
 sign-off measured the block's own drop, from these pins to the cells, at
-0.94% on VDD and 0.92% on VSS, with 227.8 mW on the workload at TT (177.0
+0.92% on VDD and 0.92% on VSS, with 227.9 mW on the workload at TT (177.0
 mW of it the macros' estimate). The top's grid, up to the M9 pins, may
-therefore take 2.06% on VDD and 2.08% on VSS.
+therefore take 2.08% on each rail.
 
 Clocks
 ------
@@ -229,7 +231,7 @@ every crossing itself, so the top needs no relation between them.
 
 The insertion delay runs from an ideal edge at the clock pin to the clock
 pins of the block's registers (the macros' clock pins are left out), from
-the views of run 8's final database on their own extraction. The models
+the views of run 11's final database on their own extraction. The models
 fold these delays into their arcs.
 
 .. list-table::
@@ -244,44 +246,44 @@ fold these delays into their arcs.
    * - ``clk``
      - SS
      - 11,065
-     - 268.8
-     - 309.6
-     - 408.6
+     - 266.8
+     - 311.9
+     - 407.1
    * - ``clk``
      - TT
      - 11,065
-     - 204.6
-     - 237.6
-     - 313.4
+     - 203.1
+     - 239.2
+     - 312.2
    * - ``clk``
      - FF
      - 11,065
-     - 168.6
-     - 197.6
-     - 260.9
+     - 167.5
+     - 198.9
+     - 259.4
    * - ``hclk``
      - SS
      - 66
-     - 53.2
-     - 55.9
-     - 57.5
+     - 53.7
+     - 56.3
+     - 58.0
    * - ``hclk``
      - TT
      - 66
-     - 40.9
-     - 43.4
-     - 45.1
+     - 41.3
+     - 43.8
+     - 45.5
    * - ``hclk``
      - FF
      - 66
-     - 34.0
-     - 36.5
-     - 38.2
+     - 34.3
+     - 36.8
+     - 38.6
 
 The constraints put a BUFx2 before each clock pin, and the port budgets
-count from the mean arrival behind it. On the same database and extraction
-that mean is 323.4 ps for ``clk`` and 79.4 ps for ``hclk`` at SS, which
-agrees with the 323 ps that sign-off reports for ``clk`` in run 8.
+count from the mean arrival behind it. Run 11's sign-off reports that mean
+as 325.6 ps for ``clk`` and 79.8 ps for ``hclk`` at SS, 248.6 and 58.3 ps
+at TT, and 205.6 and 46.4 ps at FF.
 
 Resets
 ------
@@ -378,16 +380,16 @@ edge at the clock pin.
      - hold SS / TT / FF (ps)
    * - ``adder_rsp_*``
      - ``clk``
-     - -60.3 / -68.1 / -69.1
-     - 214.0 / 167.9 / 145.8
+     - -64.4 / -71.2 / -71.7
+     - 217.2 / 170.6 / 147.0
    * - ``s_axis_*`` inputs
      - ``clk``
-     - 6.9 / -23.5 / -34.5
-     - 216.3 / 172.0 / 149.1
+     - 15.1 / -16.2 / -28.9
+     - 213.9 / 170.3 / 147.6
    * - ``ahb_*`` inputs and ``hresetn``
      - ``hclk``
-     - 307.8 / 212.9 / 161.0
-     - -1.5 / 2.8 / 8.0
+     - 298.5 / 205.2 / 154.4
+     - -0.7 / 3.4 / 8.5
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +401,18 @@ edge at the clock pin.
    * - ``adder_req_*``
      - ``clk``
      - 5 fF
-     - 394.6 to 524.0 / 292.6 to 387.5 / 234.5 to 312.1
+     - 417.8 to 526.7 / 306.7 to 387.4 / 244.0 to 312.1
    * - ``s_axis_*_tready``
      - ``clk``
      - 10 fF
-     - 508.5 to 551.3 / 377.5 to 405.2 / 303.3 to 322.7
+     - 516.0 to 550.6 / 380.7 to 404.9 / 305.2 to 323.0
    * - ``ahb_*`` outputs
      - ``hclk``
      - 10 fF
-     - 202.1 to 280.2 / 146.1 to 195.4 / 113.8 to 147.2
+     - 211.0 to 268.6 / 148.9 to 188.0 / 114.2 to 142.2
 
 Note that the hold requirement of the ``clk`` inputs is largest at SS,
-where the tree is slowest: data at the pins must stay up to 216 ps past the
+where the tree is slowest: data at the pins must stay up to 217 ps past the
 ``clk`` edge at the pin. ``scan_out`` has arcs in the models although the
 functional SDC makes it a false path. The test modes have no model.
 
@@ -428,8 +430,9 @@ is an estimate.
      - rests on the typical macro view
    * - timing models, all corners
      - yes: no path from a port reaches a macro (checked at SS in
-       ``func`` on run 8's database), but the ``clk`` tree drives the
-       macros' clock pins, whose load is the typical one, and the models
+       ``func`` on run 8's database; not repeated on run 11's, whose
+       logic is the same), but the ``clk`` tree drives the macros' clock
+       pins, whose load is the typical one, and the models
        stand for a block whose paths into and out of the macros were
        closed on the typical view
    * - insertion delays
