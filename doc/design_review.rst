@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later from the same two
-documents. Each row gives the case that broke the plan, its severity, the
+These are the findings of the plan's design review: a first review before
+design work and a second one later, each from the requirements and the plan
+alone. Each row gives the case that broke the plan, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their plusargs in ``design.json``.
 
@@ -65,8 +65,9 @@ First review
      - Every clock net of A is built to 110 ps at SS, set in the SDC with
        ``set_max_transition -clock_path``.
      - own clock-slew script on the final database at SS, TT and FF in
-       every mode (run 8: 103.1 ps at SS); the B stepping's sign-off holds
-       every net, clock nets included, to 110 ps
+       every mode (run 11: passes, 94.1 ps at SS on the flow's
+       extraction); the B stepping's sign-off holds every net, clock nets
+       included, to 110 ps (run 12)
    * - The kit's bucket macro model ORs writes.
      - minor
      - Own model with replacing writes in every simulation.
@@ -80,18 +81,21 @@ First review
        chain.
      - minor
      - Synchroniser flops (``u_sync_*``) stay out of the chains.
-     - sign-off crossings after layout and the scan shift simulation (not
-       run yet)
+     - sign-off ``crossings`` after layout and the own scan-shift
+       simulation through all 16 chains of the final netlist (both pass
+       on run 11)
    * - The early macro clock is only about 28 ps at FF.
      - minor
      - The offset is stated at FF and the remaining hold buffers are
        budgeted against B's 10% cap.
-     - hold at FF in sign-off and the hold-buffer share script (not run yet)
+     - hold at FF in sign-off and the own hold-buffer share script (run
+       11: hold met, 5.47% of cell area; run 12 for B)
    * - The retry macro draws about 5.5 mW, not 2 mW.
      - minor
      - The retry macros' clocks are gated by their enables, and the grid
        near them is sized for 5.5 mW.
-     - sign-off ``ir`` (not run yet)
+     - sign-off ``ir`` (run 11: 0.92% on each rail, with the macros'
+       power estimated)
    * - Vias alone cannot join M6 to M8.
      - minor
      - M7 straps in the two thirds of M7 that are not reserved.

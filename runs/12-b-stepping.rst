@@ -108,7 +108,61 @@ The worst of the eight after routing::
 
 Two of them are new: the rerouted nets came out longer than the estimate
 that the sizing judged them by, and ``wire36711/A`` improved by only 4 ps,
-so a driver two sizes up is not always enough. Round 2 was still running
-at landing, so B has no final database, no GDS and no sign-off run yet. Not checked: the frozen
-comparison with A (cells moved against the 2,293 allowed), B's
-equivalence, DRC and LVS, and its own checks.
+so a driver two sizes up is not always enough.
+
+Round 2 (the steps of ``make b-eco`` run one by one from round 1's
+database, since the session that ran round 1 ended during round 2; the
+script and its inputs were those of commit 2bf4424). On round 1's
+extraction the test modes had nothing to repair. In ``func``::
+
+    [INFO RSZ-0034] Found 32 slew violations.
+    [INFO RSZ-0038] Inserted 34 buffers in 32 nets.
+    [INFO RSZ-0033] No hold violations found.
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0098] No setup violations found
+
+after which one driver was sized up and none was left over 110 ps on the
+estimate. 35 cells were new, resized or moved (at most 18.5 um) and 61
+nets were routed again in 24 minutes (ending with 0 violations). On the
+round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before B
+     - round 1
+     - round 2
+   * - setup WNS at SS, ``func``
+     - +59.8 ps
+     - +19.3 ps
+     - +19.5 ps
+   * - setup WNS at SS, ``shift`` and ``capture``
+     - +640.8 ps
+     - +641.1 ps
+     - +640.9 ps
+   * - hold WNS at FF, 10 ps uncertainty, every mode
+     - +7.0 ps
+     - +5.0 ps
+     - +5.0 ps
+   * - hold WNS at SS, every mode
+     - +23.0 ps
+     - +23.0 ps
+     - +23.0 ps
+   * - pins over 110 ps, every mode
+     - 22
+     - 8
+     - 0
+   * - hold misses, every mode
+     - 0
+     - 0
+     - 0
+
+The round reported ``func_misses 0`` and ``test_misses 0``, so the stage
+ended after two rounds. The flow's figures of the B database: 0 detailed
+routing markers, 76,726 cells (A: 76,441), cell area 9,779.3 um2, 5,076
+hold buffers with 5.47% of the standard-cell area, clock transitions at
+most 94.1 ps (``macro_relay_13_b/A``), ``clk`` insertion 280.6 to 419.2 ps
+at SS. ``make b-gds`` then wrote the final database and GDS
+(``build/msm_slice_b/final/``), and ``make signoff-b`` judged them (see
+below).
