@@ -416,6 +416,24 @@ where the tree is slowest: data at the pins must stay up to 217 ps past the
 ``clk`` edge at the pin. ``scan_out`` has arcs in the models although the
 functional SDC makes it a false path. The test modes have no model.
 
+B stepping
+----------
+
+The B stepping (run 12) keeps A's outline, pins, pin order, clock tree,
+macros and flops, so everything above holds for B too. Its views, written
+by ``make views-b`` from ``build/msm_slice_b/final/`` at commit 0150b2e,
+were compared with A's by ``scripts/views_summary.py``: the pin
+capacitances are equal; the ``clk`` insertion delay moved by at most 1.6 ps
+(its latest register at SS: 405.5 ps against 407.1 ps), since the rerouted
+data wires beside the tree changed its coupling; every setup, hold and
+clock-to-output figure in the tables above moved by at most 0.1 ps. B's own
+SDCs in ``build/msm_slice_b/views/`` carry its 10 ps hold uncertainty and
+110 ps transition limit. Its models are written from B's functional SDC
+without driving cells; the tool leaves the clock uncertainty out of the
+models, as it leaves out the derates (A's and B's hold figures agree within
+0.1 ps although B's SDC has 10 ps of hold uncertainty and A's 5 ps), so the
+top applies its own.
+
 Estimates
 ---------
 
