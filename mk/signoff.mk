@@ -25,16 +25,25 @@ SCAN_CHAINS     := $(BUILD)/scan/chains.txt
 MACRO_MODELS    := --macro-model tb/models/fakeram_256x128.sv --macro-model tb/models/fakeregfile_64x64.sv
 CHECK_OPENROAD  := openroad -no_init -no_splash -exit
 
+# The own checks take the built databases as they are (-o), so that the
+# two levels, judged side by side, never remake a stage or its content
+# hashes at the same time.
+BUILT_OLD := $(foreach file,$(FINAL_ODB) $(PLACED_ODB) $(BUILD)/scan/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v,-o $(file))
+
 OWN_CHECKS := check-scan check-reset-x check-clock-slew check-vt check-hold-share check-util check-m7
 
 .PHONY: signoff signoff-a signoff-b signoff-level own-checks own-cases $(OWN_CHECKS)
 
-# The whole flow is rebuilt first. A failed sign-off verdict or own check
-# fails the target, but every check of both steppings still runs.
+# The whole flow is rebuilt first; then both steppings are judged side by
+# side. A failed sign-off verdict or own check fails the target, but every
+# check of both steppings still runs.
 signoff: final gds b-gds
-	-$(MAKE) --no-print-directory signoff-level LEVEL=a
-	-$(MAKE) --no-print-directory signoff-level LEVEL=b
+	-$(MAKE) --no-print-directory -j2 signoff-level-a signoff-level-b
 	@test "$$(cat build/ownchecks/signoff.status build/ownchecks/own_checks.status build/ownchecks_b/signoff.status build/ownchecks_b/own_checks.status | tr '\n' ' ')" = "0 0 0 0 "
+
+.PHONY: signoff-level-a signoff-level-b
+signoff-level-a signoff-level-b: signoff-level-%:
+	$(MAKE) --no-print-directory signoff-level LEVEL=$*
 
 signoff-a: final gds
 	$(MAKE) --no-print-directory signoff-level LEVEL=a
@@ -49,7 +58,7 @@ signoff-level:
 	@rm -f $(OWN)/signoff.status $(OWN)/own_checks.status
 	signoff run signoff/$(LEVEL_NAME).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	echo $$? > $(OWN)/signoff.status; tail -1 $(SIGNOFF_OUT).log
-	$(MAKE) --no-print-directory -k own-checks LEVEL=$(LEVEL); echo $$? > $(OWN)/own_checks.status
+	$(MAKE) --no-print-directory -k own-checks LEVEL=$(LEVEL) $(BUILT_OLD); echo $$? > $(OWN)/own_checks.status
 	@test "$$(cat $(OWN)/signoff.status) $$(cat $(OWN)/own_checks.status)" = "0 0"
 
 own-checks: $(OWN_CHECKS)
