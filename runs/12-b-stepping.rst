@@ -166,3 +166,60 @@ most 94.1 ps (``macro_relay_13_b/A``), ``clk`` insertion 280.6 to 419.2 ps
 at SS. ``make b-gds`` then wrote the final database and GDS
 (``build/msm_slice_b/final/``), and ``make signoff-b`` judged them (see
 below).
+
+Sign-off of B
+-------------
+
+``make signoff-b SIGNOFF_FLAGS=--record SIGNOFF_THREADS=5`` at commit
+0150b2e, in the working build, on the database and GDS of round 2 (the
+script and SDCs of commit 2bf4424, unchanged since), gave::
+
+    SIGNOFF PASS msm_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+in 1 h 51 min, and wrote B's figures to ``runs/signoff.csv``. Checked there
+that B's limits were the ones held: the timing sessions' SDC carries
+``set_max_transition 0.110000`` on the design and ``-clock_path`` on both
+clocks, and 10 ps of hold uncertainty on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - B's figure
+   * - ``frozen``
+     - logic, clock tree, ports, pins, pin order and outline: 0 changes
+       against run 11's final A database; 285 cells added, 0 removed, 18
+       resized, 3 moved, 542 nets rerouted
+   * - ``goals``
+     - ``cells_moved`` 3 (at most 2,293); die area 69,707 um2 (at most
+       70,000); 994 updates per kcycle (at least 900)
+   * - ``electrical``
+     - 0 pins over 110 ps in every mode and corner; worst
+       ``wire35331/A``: 109.7 ps at SS, 105.6 ps at TT, 103.9 ps at FF
+   * - ``slack``
+     - setup +19.5 ps at SS in ``func`` (``u_ingest.point_last_scalar_reg``
+       to ``u_ingest.stage_y_low[118]_reg/D``); hold +5.0 ps at FF in
+       ``func`` (``u_writeback.write_data[994]_reg`` to bank 0's
+       ``wd_in[98]``), +23.0 ps at SS
+   * - ``clocks``
+     - port skew 44.9 ps at SS for ``clk`` (at most 50), 2.6 ps for
+       ``hclk``
+   * - ``ir``
+     - 0.92% on VDD and on VSS at 227.9 mW
+   * - ``equiv``, ``rtl``, ``drc``, ``lvs``
+     - pass
+
+The own checks (``make own-checks LEVEL=b``, run by the same target) all
+pass: 16 scan chains of 11,121 flops shift through B's final netlist; the
+four-state reset simulation (on the synthesis netlist, which A and B
+share); clock pins at most 94.1 ps at SS, 90.2 ps at TT and 89.2 ps at FF
+in every mode on sign-off's extraction; SLVT 2.4% (1,617 of 66,031 cells);
+hold buffers 5.46% of standard-cell area (5,076 cells); M7 reserve free of
+signal wires. The utilisation check reads the placed A database, which B
+does not change (49.18%); sign-off gives B's final utilisation as 50.62%.
+
+Weakness: the worst data pin, ``wire35331/A``, is 0.3 ps under the 110 ps
+limit at SS on sign-off's extraction (the flow's extraction, by which the
+stage ended, found no pin over 110 ps; its figure for this pin was not
+read). A B database rebuilt with any change to the ECO may cross the limit
+there.

@@ -129,3 +129,13 @@ that the stage does not have.
      - 0
      - 9,421
      - ``11-eco-rounds.rst``
+   * - 12
+     - 2bf4424 on run 11's database
+     - B stepping: ECO in two rounds under B's SDCs, GDS
+     - +19.5
+     - 0
+     - +5.0 (10 ps uncertainty)
+     - -
+     - 0
+     - 9,445
+     - ``12-b-stepping.rst``

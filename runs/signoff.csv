@@ -14,3 +14,18 @@ msm_slice,setup_slack_ns,0.059773
 msm_slice,synth_cells,47212
 msm_slice,timed_endpoints,79999
 msm_slice,wire_length_um,960411
+msm_slice_b,bench_cycles,6431
+msm_slice_b,bench_updates_per_kcycle,994
+msm_slice_b,cell_area_um2,9467.46
+msm_slice_b,core_area_um2,67413.5
+msm_slice_b,die_area_um2,69707.3
+msm_slice_b,excepted_endpoints,394
+msm_slice_b,exceptions,18
+msm_slice_b,hold_slack_ns,0.005035
+msm_slice_b,max_delays_ns,3
+msm_slice_b,period_ns,1
+msm_slice_b,power_mw,227.922
+msm_slice_b,setup_slack_ns,0.019512
+msm_slice_b,synth_cells,47212
+msm_slice_b,timed_endpoints,79999
+msm_slice_b,wire_length_um,958934
