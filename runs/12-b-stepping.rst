@@ -171,7 +171,7 @@ Sign-off of B
 -------------
 
 ``make signoff-b SIGNOFF_FLAGS=--record SIGNOFF_THREADS=5`` at commit
-0150b2e, in the working build, on the database and GDS of round 2 (the
+efc5563, in the working build, on the database and GDS of round 2 (the
 script and SDCs of commit 2bf4424, unchanged since), gave::
 
     SIGNOFF PASS msm_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
