@@ -61,9 +61,9 @@ Verilator on the RTL, from the sign-off bench check (4.6 s together).
 Coverage and mutants
 --------------------
 
-The figures come from ``signoff run signoff/msm_slice.toml --only
-design,bench,coverage,mutants`` on commit "Bench: directed negation
-boundaries, exact stall depth, discard and drain-end resets".
+The figures come from the sign-off runs of the final databases, run 11 (A)
+and run 12 (B), which judge the same RTL and bench and agree on every
+figure below.
 
 .. list-table::
    :header-rows: 1
@@ -72,42 +72,54 @@ boundaries, exact stall depth, discard and drain-end resets".
      - figure
      - bar
    * - lines covered
-     - 99.1%
+     - 99.1% (459 of 463)
      - 90%
    * - branches covered
-     - 98.9%
+     - 98.9% (174 of 176)
      - 90%
    * - mutants caught, all modules
-     - 29 of 30
-     - 26 of 30
+     - 29 of 30 (one more set aside by rule)
+     - 85%
    * - mutants caught, control logic
-     - 19 of 20
-     - 14 of 20
+     - 18 of 20 (one more proved equivalent)
+     - 70%
 
-Two mutants survive, and neither has a test that the specification allows:
+Three mutants survive in one list or the other, and none has a test that
+the specification allows:
 
-* The retry read clock gate's enable held at 1. The macros then read every
-  cycle, but the data is used only on a retry issue. A comparison of every
-  output in every cycle of all ten runs against the unchanged design found
-  no difference, so this costs power only.
-* The issue register's last flag without its reset. It clears on the second
-  reset edge, and the two stages behind it are held in reset, so only a
-  core reset of a single cycle shows it, against the specified minimum of
-  64. A scratch bench with a one-cycle reset did show ``adder_req_last``
-  without a request, and the bench's check caught it.
-
-A third mutant, the reset value of a stream's discard flag in ``ingest``,
-is equivalent: the flag is also cleared when the core takes a START, and
-``tready`` stays low until then. Sign-off proves it when the proof finishes
-within its time, and lists it as a survivor when it does not, as in the
-first full run; the bars hold either way.
+* The retry read clock gate's enable held at 1 (``rtl/clock_gate.sv``). The
+  macros then read every cycle, but the data is used only on a retry issue.
+  A comparison of every output in every cycle of all ten runs against the
+  unchanged design found no difference, so this costs power only.
+* The issue register's last flag without its reset
+  (``rtl/scheduler.sv``, ``u_scheduler.issue_last``). It clears on the
+  second reset edge, and the two stages behind it are held in reset, so
+  only a core reset of a single cycle shows it, against the specified
+  minimum of 64. A scratch bench with a one-cycle reset did show
+  ``adder_req_last`` without a request, and the bench's check caught it.
+* The reset value of a stream's discard flag in ``ingest``
+  (``rtl/ingest.sv``). It is equivalent: the flag is also cleared when the
+  core takes a START, and ``tready`` stays low until then. Sign-off proves
+  it when the proof finishes within its time and lists it as a survivor
+  when it does not, as in runs 11 and 12; the bars hold either way.
 
 The lines of ``job_ctrl`` that carry into the upper halves of UPDATES and
 RUN_CYCLES are not reached, because no run is longer than 65,536 cycles.
 
-Not run yet
------------
+Gate level and layout
+---------------------
 
-Gate-level simulation of the final netlist, the scan shift through the
-stitched chains and the four-state reset simulation on the final netlist
-wait for the routed database (see ``README.rst``).
+* Sign-off's ``gatesim`` runs all ten bench runs on the synthesis netlist
+  and on the final netlist, each from three random start states and from
+  all ones; all 20 pass for A (run 11) and for B (run 12).
+* ``equiv`` and ``rtl`` prove each final netlist against the synthesis
+  netlist and the RTL (runs 11 and 12).
+* The own scan-shift check (``scripts/check_scan.py``) shifts a pattern
+  through all 16 chains of each final netlist (11,121 flops; runs 11 and
+  12).
+* The own four-state reset check (``scripts/check_reset_x.py``) starts the
+  synthesis netlist from all X and finds all 7 control outputs known after
+  both resets. It runs on the synthesis netlist (Icarus Verilog cannot
+  build the RTL), not on the final netlists; these differ from it by scan,
+  the clock tree, buffers and sizes, which ``equiv`` proves equal in
+  functional mode but which the reset simulation itself has not seen.

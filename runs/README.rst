@@ -139,3 +139,13 @@ that the stage does not have.
      - 0
      - 9,445
      - ``12-b-stepping.rst``
+   * - 13
+     - 9fde990, clean checkout
+     - ``make final gds``: every stage byte for byte equal to run 11's
+     - +59.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,421
+     - ``13-clean-rebuild.rst``
