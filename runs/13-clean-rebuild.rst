@@ -27,9 +27,23 @@ count and whose stage inputs had the same content:
      - identical
    * - global and detailed route, ``repair.rpt``
      - identical
-   * - ECO stage, round 1
-     - the same round report (``func_misses 3``, ``test_misses 6``)
+   * - ECO stage
+     - identical database; the same round reports (round 1:
+       ``func_misses 3``, ``test_misses 6``; round 2: 0 and 0); the
+       extraction differs only in the date line of its header
+   * - final database, DEF and netlist
+     - identical
+   * - GDS
+     - same size; the 750 differing bytes are the creation and
+       modification dates of the library and its 125 structures (an MD5
+       of the stream with those dates zeroed is equal)
 
-The flow therefore repeats exactly at 8 threads, also under another load
-on the machine, and the databases that sign-off passed in runs 11 and 12
-are the ones that a clean checkout builds.
+The whole A flow took 3 h 23 min (15:05 to 18:28), beside up to two
+sign-off runs. The flow therefore repeats exactly at 8 threads, also under
+another load on the machine, and the A database that sign-off passed in
+run 11, and on which run 12 built B, is the one that a clean checkout
+builds.
+
+The same clone, brought to commit abd6131 (whose changes since 9fde990
+touch no input of an A stage, so ``make`` redid none), then ran
+``make THREADS=8 b-gds``.
