@@ -141,7 +141,8 @@ that the stage does not have.
      - ``12-b-stepping.rst``
    * - 13
      - 9fde990, clean checkout
-     - ``make final gds``: every database equal to run 11's byte for byte (the GDS apart from its dates)
+     - ``make final gds``: every database equal to run 11's byte for
+       byte (the GDS apart from its dates)
      - +59.8
      - 0
      - +12.0
