@@ -46,4 +46,20 @@ builds.
 
 The same clone, brought to commit abd6131 (whose changes since 9fde990
 touch no input of an A stage, so ``make`` redid none), then ran
-``make THREADS=8 b-gds``.
+``make THREADS=8 b-gds`` from 18:47 to 20:17. Its B stepping repeated run
+12's exactly: the same start database, the same round reports (round 1:
+``func_misses 8``, ``test_misses 16``; round 2: 0 and 0), and a B ECO
+database, final database, DEF and netlist equal byte for byte to the ones
+that run 12 signed off; the GDS again differs only in its dates. In run 12
+the second round's steps were started by hand; here ``make`` ran both
+rounds itself.
+
+Sign-off from the clean checkout
+--------------------------------
+
+At 20:20 the same clone started
+``make THREADS=8 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=5``. With
+every stage up to date by content, it rebuilt nothing and started both
+release runs side by side. A release run compares the main figures with
+``runs/signoff.csv``, which runs 11 and 12 wrote from the same databases,
+and allows nothing open.
