@@ -63,3 +63,21 @@ every stage up to date by content, it rebuilt nothing and started both
 release runs side by side. A release run compares the main figures with
 ``runs/signoff.csv``, which runs 11 and 12 wrote from the same databases,
 and allows nothing open.
+
+Release run of A in the working build
+-------------------------------------
+
+Beside these runs, ``signoff run signoff/msm_slice.toml --release -j 3``
+judged run 11's A database in the working build (commit 0150b2e to
+47481c0 in the checkout while it ran; nothing it reads changed). A first
+start at 16:00 was stopped at 17:24, when the machine had 2.1 GB of memory
+left beside a detailed route and B's sign-off. The second start, from
+18:02 to 20:50, came out as::
+
+    SIGNOFF PASS msm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``report.json`` giving ``"release": true``. Its ``record`` check passed
+all 17 items: every figure equals the one that run 11 wrote to
+``runs/signoff.csv`` (setup +59.8 ps, hold +12.0 ps, 227.91 mW, 47,212
+synthesis cells). The DRC deck ran on 148 of the die's 736 windows, as in
+the runs without ``--release``.
