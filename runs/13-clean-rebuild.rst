@@ -81,3 +81,13 @@ all 17 items: every figure equals the one that run 11 wrote to
 ``runs/signoff.csv`` (setup +59.8 ps, hold +12.0 ps, 227.91 mW, 47,212
 synthesis cells). The DRC deck ran on 148 of the die's 736 windows, as in
 the runs without ``--release``.
+
+B's release run there (22:10) came out as::
+
+    SIGNOFF PASS msm_slice_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``"release": true``; ``record`` passed with every figure equal to run
+12's, ``frozen`` found 0 changes and ``goals`` 3 cells moved of 2,293.
+``lock`` had nothing to compare, because the clone stands where no copy of
+the specification's locked files is beside it; the working build's runs
+(11, 12 and A's release above) passed ``lock``.
