@@ -91,3 +91,19 @@ with ``"release": true``; ``record`` passed with every figure equal to run
 ``lock`` had nothing to compare, because the clone stands where no copy of
 the specification's locked files is beside it; the working build's runs
 (11, 12 and A's release above) passed ``lock``.
+
+A's release run there (22:26) came out as::
+
+    SIGNOFF PASS msm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with ``"release": true`` and ``record`` equal to run 11's figures. The own
+checks of both levels then passed (scan shift on all 16 chains, four-state
+reset, clock pins at most 94.1 ps at SS in every mode and corner, SLVT,
+hold-buffer share, utilisation, M7 reserve), and ``make signoff`` ended
+with exit status 0 at 22:34, 2 h 14 min after it started. This is the
+release 1.0 run: one ``make signoff`` from a clean checkout of commit
+abd6131 (the build folder filled by that clone's own ``make final gds``
+and ``make b-gds`` from empty), with SIGNOFF PASS in release mode on
+``msm_slice`` and ``msm_slice_b`` and every own check passing. The record
+it compared against was written with ``--record`` by runs 11 and 12 on the
+same databases.

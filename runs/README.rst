@@ -141,8 +141,9 @@ that the stage does not have.
      - ``12-b-stepping.rst``
    * - 13
      - 9fde990, clean checkout
-     - ``make final gds``: every database equal to run 11's byte for
-       byte (the GDS apart from its dates)
+     - ``make final gds``, ``make b-gds``: every database equal to runs
+       11 and 12 byte for byte (GDS apart from dates); ``make signoff
+       --release`` PASS on A and B
      - +59.8
      - 0
      - +12.0
