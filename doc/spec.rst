@@ -423,6 +423,152 @@ in the port strip. The core follows from the
 measured area, 24,344 um2 of macros by their LEF views and 7,332 um2 of
 cells at 47%, with 1.4 to 1 as its aspect.
 
+Compact derivative
+------------------
+
+``msm_slice_compact`` is the same synthesis netlist laid out again on a die
+of at most 60,000 um2, 1.4 tall to 1 wide, against 69,707 um2 for A. Its
+limits are A's with the B stepping's figures from the start: 110 ps on every
+pin, clock pins included, and 10 ps of hold uncertainty in every mode. The
+pin sides, modes, clocks, M7 reserve, power grid and stage scripts are A's.
+Only the outline and the widths below change.
+
+The core is 203.04 um by 284.31 um (3,760 sites by 1,053 rows), which gives
+a die of 207.36 um by 288.63 um, 59,850 um2, and 54.9% utilisation at the
+floorplan for 24,344 um2 of macros and 7,336 um2 of cells.
+
+We sized the bands from the pins they serve and from what run 11's final
+database holds in the same bands of A. The counts below are wires crossing
+a cut line in that database, and cell area placed in each band.
+
+Width
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - A (um)
+     - derivative (um)
+   * - eight bank macros
+     - 133.76
+     - 133.76
+   * - four bank pin channels
+     - 4 x 12.0
+     - 4 x 12.0
+   * - gap to the port strip
+     - 12.6
+     - 6.3
+   * - port strip
+     - 25.0
+     - 15.0
+   * - core
+     - 219.40
+     - 203.04
+
+- The bank pin channels keep 12 um. Each serves two macro edges with 267
+  signal pins apiece (8 address, 128 write data, 128 read data, write and
+  chip enables, clock). In run 11 the channel mouths carried about 200 M3,
+  160 M5 and 75 M7 wires, about 65% of the channel's vertical tracks, and
+  B's hold buffers on the macro inputs stand in them.
+- The port strip is cut to 15 um. Its 2,563 registers and their inverters
+  took 1,551 um2 in run 11, 20% of A's 25 um strip and 36% of the new one.
+  The strip takes 9.1 east pins per micron of height, against 20.8 M4 and
+  15.6 M6 tracks.
+- The gap between the bank rows and the strip is what remains.
+
+Height
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, south to north
+     - A (um)
+     - derivative (um)
+   * - south band
+     - 20.0
+     - 10.0
+   * - bank 1
+     - 84.0
+     - 84.0
+   * - datapath channel
+     - 35.0
+     - 30.0
+   * - bank 0
+     - 84.0
+     - 84.0
+   * - logic band under the retry row
+     - 48.3
+     - 40.3
+   * - retry row
+     - 28.0
+     - 28.0
+   * - gap to the north edge
+     - 8.0
+     - 8.0
+   * - core
+     - 307.26
+     - 284.31
+
+- The south band holds the AHB-Lite slave, the reset synchronisers and the
+  ends of the bank 1 address nets. Run 11 placed 400 um2 of cells in it,
+  9% of A's band and 20% of the new one.
+- The datapath channel is cut to 30 um. The 2,048 bucket bits between the
+  bank mux, the write registers and the port strip all cross a vertical cut
+  over the east-most macro. In run 11 that cut met 1,831 horizontal wires:
+  949 on M6 over the two rows and 882 in the channel (308 M2, 392 M4,
+  182 M6). With the global router's derating (M2 at half, the rest at
+  four fifths) and the M6 straps, the two rows offer about 1,810 M6 tracks
+  and a 30 um channel 1,210 tracks on M2, M4 and M6. That puts the cut at
+  61%, and the channel alone at 73% if its wires stayed in it (57% and 63%
+  at 35 um).
+- The logic band above bank 0 takes the rest of the height. North of
+  bank 0 and outside the strip, run 11 placed 5,950 um2 of cells in
+  14,500 um2 of free area (41%). The derivative has 12,470 um2 there (48%),
+  against a placement density target of 60%.
+
+Retry row and M7 reserve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserve keeps a third of the M7 tracks free in stripes at an even
+pitch, with a stripe centred on each retry pin channel. Eight stripes at
+25.92 um (8.64 um wide) give retry pin channels of 9.24 um, against
+11.25 um under A's stripes of 27.97 um. Each retry channel serves 416
+signal pins, of which the 128 ``wmask_in`` pins are tied high next to the
+macro. In run 11 the foot of each retry channel carried about 255 vertical
+wires on M3, M5 and M7, 44% of its tracks. The new channel has about 440
+M3 and M5 tracks beside the reserved M7, which puts it at 58%. Seven
+stripes would give 12.9 um channels but a retry row 15 um wider, taken from
+the logic band west of it. The retry row spans 77.8 um to 181.7 um, under
+the point pins.
+
+Pins
+~~~~
+
+Every port keeps its edge and its share of that edge. The east edge then
+carries 9.1 pins per micron (8.4 in A), each of M4 and M6 taking a pin
+every 4.6 and 3.4 tracks. The north edge carries about 4.5 stream pins per
+micron on M5, one every 4.6 tracks.
+
+Timing and margins
+~~~~~~~~~~~~~~~~~~
+
+The derivative runs A's stages with A's constraints, to the targets under
+Margins, and then B's ECO script with B's constraints on its routed
+database. That ECO repairs transitions to 100.1 ps, not B's 104.5 ps,
+because B's worst pin read at least 5.2 ps more on sign-off's extraction
+than on the flow's. This is to leave at least 3 ps at every pin at sign-off. Hold is
+repaired there with 2 ps over the 10 ps uncertainty, as in B.
+
+- The issue loop stays inside the logic band, which shrinks, so its wires
+  get shorter. The bank read paths to the request register lose 6 to 16 um.
+- The longest bank 1 write-data nets run from the write registers in the
+  datapath channel into the pin channels, as in A, and the channel is 5 um
+  shorter. Their coupling is repaired on the extraction in the ECO stages.
+- The power grid is A's. The same power on 14% less area should raise the
+  static drop from run 11's 0.92%, well inside 3%.
+
 Margins
 -------
 

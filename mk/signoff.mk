@@ -1,16 +1,28 @@
 # SIGN-OFF
-# Both steppings are judged: A (msm_slice) and the B ECO on it
-# (msm_slice_b). The own checks run once for each, LEVEL choosing which.
+# Three levels are judged: A (msm_slice), the B ECO on it (msm_slice_b)
+# and the compact derivative (msm_slice_compact). The own checks run once
+# for each, LEVEL choosing which.
 
 SIGNOFF_THREADS ?= 4
+# Two levels are judged at a time, which keeps the sessions within memory.
+SIGNOFF_LEVELS  ?= 2
 # --record on a full run writes runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS   ?=
 LEVEL           ?= a
+LEVEL_PNR       := $(BUILD)
+CHECK_OPENROAD  := openroad -no_init -no_splash -exit
 ifeq ($(LEVEL),b)
 LEVEL_NAME      := $(DESIGN)_b
 LEVEL_BUILD     := build/$(DESIGN)_b
 LEVEL_SDCS      := eco/constraints
 OWN             := build/ownchecks_b
+else ifeq ($(LEVEL),compact)
+LEVEL_NAME      := $(COMPACT)
+LEVEL_PNR       := $(COMPACT_BUILD)
+LEVEL_BUILD     := $(COMPACT_BUILD)/b_eco
+LEVEL_SDCS      := eco/constraints
+OWN             := build/ownchecks_compact
+CHECK_OPENROAD  := flow/$(COMPACT)/openroad.sh
 else
 LEVEL_NAME      := $(DESIGN)
 LEVEL_BUILD     := $(BUILD)
@@ -20,29 +32,36 @@ endif
 SIGNOFF_OUT     := build/signoff/$(LEVEL_NAME)
 FINAL_ODB       := $(LEVEL_BUILD)/final/$(DESIGN).odb
 FINAL_NETLIST   := $(LEVEL_BUILD)/final/$(DESIGN).v
-PLACED_ODB      := $(BUILD)/place/$(DESIGN).odb
-SCAN_CHAINS     := $(BUILD)/scan/chains.txt
+PLACED_ODB      := $(LEVEL_PNR)/place/$(DESIGN).odb
+SCAN_CHAINS     := $(LEVEL_PNR)/scan/chains.txt
 MACRO_MODELS    := --macro-model tb/models/fakeram_256x128.sv --macro-model tb/models/fakeregfile_64x64.sv
-CHECK_OPENROAD  := openroad -no_init -no_splash -exit
 
 # The own checks take the built databases as they are (-o), so that the
 # two levels, judged side by side, never remake a stage or its content
 # hashes at the same time.
-BUILT_OLD := $(foreach file,$(FINAL_ODB) $(PLACED_ODB) $(BUILD)/scan/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v,-o $(file))
+BUILT_OLD := $(foreach file,$(FINAL_ODB) $(PLACED_ODB) $(LEVEL_PNR)/scan/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v,-o $(file))
 
 OWN_CHECKS := check-scan check-reset-x check-clock-slew check-vt check-hold-share check-util check-m7
 
-.PHONY: signoff signoff-a signoff-b signoff-level own-checks own-cases $(OWN_CHECKS)
+# B is judged against A's placement as well.
+ifeq ($(LEVEL),b)
+BUILT_OLD  += -o $(BUILD)/final/$(DESIGN).odb
+OWN_CHECKS += check-frozen-place
+endif
 
-# The whole flow is rebuilt first; then both steppings are judged side by
-# side. A failed sign-off verdict or own check fails the target, but every
-# check of both steppings still runs.
-signoff: final gds b-gds
-	-$(MAKE) --no-print-directory -j2 signoff-level-a signoff-level-b
-	@test "$$(cat build/ownchecks/signoff.status build/ownchecks/own_checks.status build/ownchecks_b/signoff.status build/ownchecks_b/own_checks.status | tr '\n' ' ')" = "0 0 0 0 "
+.PHONY: signoff signoff-a signoff-b signoff-compact signoff-level own-checks own-cases $(OWN_CHECKS)
 
-.PHONY: signoff-level-a signoff-level-b
-signoff-level-a signoff-level-b: signoff-level-%:
+# The whole flow is rebuilt first; then the levels are judged side by side.
+# A failed sign-off verdict or own check fails the target, but every check
+# of every level still runs.
+SIGNOFF_STATUS := $(foreach own,build/ownchecks build/ownchecks_b build/ownchecks_compact,$(own)/signoff.status $(own)/own_checks.status)
+
+signoff: final gds b-gds compact
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_LEVELS) signoff-level-a signoff-level-b signoff-level-compact
+	@test "$$(cat $(SIGNOFF_STATUS) | tr '\n' ' ')" = "0 0 0 0 0 0 "
+
+.PHONY: signoff-level-a signoff-level-b signoff-level-compact
+signoff-level-a signoff-level-b signoff-level-compact: signoff-level-%:
 	$(MAKE) --no-print-directory signoff-level LEVEL=$*
 
 signoff-a: final gds
@@ -50,6 +69,9 @@ signoff-a: final gds
 
 signoff-b: b-gds
 	$(MAKE) --no-print-directory signoff-level LEVEL=b
+
+signoff-compact: compact
+	$(MAKE) --no-print-directory signoff-level LEVEL=compact
 
 # The sign-off run stays on a line of its own, so that make -n never starts
 # it.
@@ -64,7 +86,7 @@ signoff-level:
 own-checks: $(OWN_CHECKS)
 
 # SCAN SHIFT
-$(SCAN_CHAINS): $(BUILD)/scan/$(DESIGN).odb ;
+$(SCAN_CHAINS): $(LEVEL_PNR)/scan/$(DESIGN).odb ;
 $(FINAL_NETLIST): $(FINAL_ODB) ;
 
 check-scan: $(FINAL_NETLIST) $(SCAN_CHAINS)
@@ -116,6 +138,18 @@ check-util: $(PLACED_ODB)
 check-m7: $(FINAL_ODB)
 	$(call openroad_check,check_m7,$<)
 
+# FROZEN PLACEMENT
+# The ECO may add and resize logic, but every macro, flop, latch and clock
+# gate of B must keep A's master, place and orientation.
+.PHONY: check-frozen-place
+ifeq ($(LEVEL),b)
+check-frozen-place: $(FINAL_ODB) $(BUILD)/final/$(DESIGN).odb
+	$(call openroad_check,check_frozen_place,$< CHECK_START_ODB=$(word 2,$^))
+else
+check-frozen-place:
+	@echo "FAIL: check-frozen-place judges B against A and needs LEVEL=b"; exit 1
+endif
+
 # BAD INPUTS
 # Each own check must stop on its bad input with its own message. The clock
 # slew check takes the placed database, which has no clock tree yet.
@@ -134,3 +168,4 @@ own-cases: $(PLACED_ODB)
 	$(call expect_failure,hold-share,CHECK_ODB=tests/cases/cell_mix/cells.def $(CHECK_OPENROAD) scripts/check_hold_share.tcl,hold buffers take)
 	$(call expect_failure,util,CHECK_ODB=tests/cases/cell_mix/cells.def $(CHECK_OPENROAD) scripts/check_util.tcl,has no rows)
 	$(call expect_failure,m7,CHECK_ODB=tests/cases/m7_reserve/reserve.def $(CHECK_OPENROAD) scripts/check_m7.tcl,nets use the reserve)
+	$(call expect_failure,frozen-place,CHECK_START_ODB=tests/cases/frozen_place/start.def CHECK_ODB=tests/cases/frozen_place/moved.def $(CHECK_OPENROAD) scripts/check_frozen_place.tcl,2 macros or flops differ from the start database)

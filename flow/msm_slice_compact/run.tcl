@@ -1,0 +1,35 @@
+# SETTINGS
+# The derivative runs A's stage scripts, B's ECO script and the own checks
+# as they are, so that A's and B's stage inputs never change. Each setting
+# below keeps this level's value: a write trace puts it back whenever a
+# shared script sets the variable.
+set settings {
+  * {
+    utilisation 0.549
+    east_strip 15.0
+    datapath_channel 30.0
+    south_band 10.0
+    retry_pin_channel 9.0
+  }
+  eco/msm_slice_b.tcl {
+    slew_margin 9
+  }
+}
+
+proc keep_setting {value name1 name2 operation} {
+  upvar 1 $name1 variable
+  set variable $value
+}
+
+set script $::env(FLOW_SCRIPT)
+foreach {pattern values} $settings {
+  if {![string match $pattern $script]} {
+    continue
+  }
+  foreach {name value} $values {
+    set ::$name $value
+    trace add variable ::$name write [list keep_setting $value]
+  }
+}
+
+source $script
