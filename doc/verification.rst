@@ -117,6 +117,13 @@ Gate level and layout
 * The own scan-shift check (``scripts/check_scan.py``) shifts a pattern
   through all 16 chains of each final netlist (11,121 flops; runs 11 and
   12).
+* Sign-off's ``drc`` runs the flow's KLayout deck (258 rules) on a fifth of
+  the die's 10 um windows, not on the whole die: 148 of 736 for A (run 11)
+  and for B (run 12), with no marker in a judged rule. The other 588
+  windows of each were not checked, and whether both runs drew the same
+  windows was not compared. Markers of the 17 rules
+  that stock blocks also break (103,794 on A, 103,489 on B) are counted and
+  not judged. ``lvs`` traces the whole GDS.
 * The own four-state reset check (``scripts/check_reset_x.py``) starts the
   synthesis netlist from all X and finds all 7 control outputs known after
   both resets. It runs on the synthesis netlist (Icarus Verilog cannot
