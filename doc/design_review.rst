@@ -1,8 +1,9 @@
 Design review
 =============
 
-These are the findings of the plan's design review: a first review before
-design work and a second one later, each from the requirements and the plan
+These are the findings of the plan's design reviews: a first review before
+design work, a second one later, and a third of the compact derivative's
+floorplan before its first run, each from the requirements and the plan
 alone. Each row gives the case that broke the plan, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their plusargs in ``design.json``.
@@ -142,3 +143,80 @@ Second review
        and in the specification's limits file (0 to 1.1 ns in ``func``).
      - ``signoff --early`` (``sdc``, ``constrained``) in CI; ``slack`` in
        ``func`` at the first full run
+
+Compact derivative review
+-------------------------
+
+The derivative's floorplan budget and margins (*Figurine-MSM slice
+specification*, "Compact derivative") were reviewed before its first run,
+from the requirements and the plan alone, one side on geometry and routing
+and one on timing and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The write-data pins lie 39 to 76 um from the channel end of the macro
+       edge, so the longest write-data net runs about 100 um. On
+       minimum-pitch M3 it misses 100 ps at its far pin whatever drives it,
+       so sizing alone cannot repair it.
+     - serious
+     - The specification gives the pin positions and the length, and relies
+       on the transition repair of the placement and route stages to put a
+       repeater part way down the pin channel, as it did in A.
+     - sign-off ``electrical`` on the derivative's final database
+   * - The ECO target of 100.1 ps rests on a gap of at least 5.2 ps between
+       the flow's extraction and sign-off's, read at one pin, so it bounds
+       the gap from below only and cannot promise 3 ps everywhere.
+     - serious
+     - The margin is judged by sign-off's ``electrical`` check: a pin over
+       107 ps raises the ECO margin and the ECO stage is run again.
+     - sign-off ``electrical`` and its worst pins in the derivative's run
+       record
+   * - B's ECO freezes the clock tree, so a clock pin that the tree leaves
+       near 110 ps cannot get its 3 ps.
+     - minor
+     - The tree is A's stage; run 11's clock pins read 94.1 ps at SS on
+       sign-off's extraction. A clock pin over 107 ps is mended in the tree
+       stage.
+     - own clock transition check on the derivative
+   * - The derivative's floorplan starts at 54.9%, not A's 47%, which a
+       check on A's figure would fail.
+     - minor
+     - The derivative's settings carry its own starting utilisation, which
+       the floorplan and utilisation checks read.
+     - floorplan check in CI; own utilisation check
+   * - An M7 strap pattern on A's reserve pitch would fall into the
+       derivative's stripes, which repeat every 25.92 um.
+     - minor
+     - None needed: the grid generator lays M7 straps only where the
+       reserve leaves room. The derivative's floorplan has 3,825 M7 supply
+       shapes, none in the reserve, the nearest 0.11 um from it.
+     - own M7 check and the views' reserve check on the derivative
+   * - M2 has six free tracks a row, not seven, so the 30 um datapath
+       channel offers about 1,160 tracks, not 1,210, and stands at 76% if
+       its wires stay in it.
+     - minor
+     - Figures corrected. The first run stops at global route if the
+       channel's mouth at the port strip reads over 80% on any layer.
+     - the derivative's global-route congestion in its first run record
+   * - The retry channel is 9.20 um by the pitch, 9.24 um once snapped, and
+       the snapping moves the channels against their stripes.
+     - minor
+     - Figures corrected. Each stripe stays 0.12 um to 0.48 um inside its
+       channel.
+     - floorplan check (reserve stripes and retry channels)
+   * - The die is 1.392 tall to 1 wide; only the core is 1.400.
+     - minor
+     - The specification states the ratio on the core, as for A.
+     - floorplan check (aspect ratio of the core)
+   * - The bucket pins on the east edge stand 10.9 to the micron, not the
+       edge's average of 9.1.
+     - minor
+     - Figure corrected: one pin every 3.8 M4 and 2.5 M6 tracks, still
+       over two-track spacing.
+     - sign-off ``routing`` and ``drc`` on the derivative

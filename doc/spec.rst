@@ -433,9 +433,10 @@ pin, clock pins included, and 10 ps of hold uncertainty in every mode. The
 pin sides, modes, clocks, M7 reserve, power grid and stage scripts are A's.
 Only the outline and the widths below change.
 
-The core is 203.04 um by 284.31 um (3,760 sites by 1,053 rows), which gives
-a die of 207.36 um by 288.63 um, 59,850 um2, and 54.9% utilisation at the
-floorplan for 24,344 um2 of macros and 7,336 um2 of cells.
+The core is 203.04 um by 284.31 um (3,760 sites by 1,053 rows), 1.400 tall
+to 1 wide, which gives a die of 207.36 um by 288.63 um, 59,850 um2, and
+54.9% utilisation at the floorplan for 24,344 um2 of macros and 7,336 um2
+of cells. As in A, the ratio is that of the core; the die's is 1.392.
 
 We sized the bands from the pins they serve and from what run 11's final
 database holds in the same bands of A. The counts below are wires crossing
@@ -519,10 +520,12 @@ Height
   over the east-most macro. In run 11 that cut met 1,831 horizontal wires:
   949 on M6 over the two rows and 882 in the channel (308 M2, 392 M4,
   182 M6). With the global router's derating (M2 at half, the rest at
-  four fifths) and the M6 straps, the two rows offer about 1,810 M6 tracks
-  and a 30 um channel 1,210 tracks on M2, M4 and M6. That puts the cut at
-  61%, and the channel alone at 73% if its wires stayed in it (57% and 63%
-  at 35 um).
+  four fifths), six free M2 tracks a row and the M6 straps, the two rows
+  offer about 1,810 M6 tracks and a 30 um channel about 1,160 tracks on M2,
+  M4 and M6. That puts the cut at 62%, and the channel alone at 76% if its
+  wires stayed in it (58% and 65% at 35 um). The margin to 80% is small,
+  so the first run stops at global route if the channel's mouth at the
+  port strip reads over 80% on any layer.
 - The logic band above bank 0 takes the rest of the height. North of
   bank 0 and outside the strip, run 11 placed 5,950 um2 of cells in
   14,500 um2 of free area (41%). The derivative has 12,470 um2 there (48%),
@@ -533,22 +536,28 @@ Retry row and M7 reserve
 
 The reserve keeps a third of the M7 tracks free in stripes at an even
 pitch, with a stripe centred on each retry pin channel. Eight stripes at
-25.92 um (8.64 um wide) give retry pin channels of 9.24 um, against
-11.25 um under A's stripes of 27.97 um. Each retry channel serves 416
+25.92 um (8.64 um wide) give retry pin channels of 9.20 um, 9.24 um once
+the macros are snapped to the site grid, against 11.25 um under A's
+stripes of 27.97 um. The snapping moves each channel up to 0.2 um against
+its stripe, which leaves the stripe 0.12 um to 0.48 um inside the channel.
+The M7 straps are laid by the grid generator wherever the reserve leaves
+room, so they follow the new pitch. Each retry channel serves 416
 signal pins, of which the 128 ``wmask_in`` pins are tied high next to the
 macro. In run 11 the foot of each retry channel carried about 255 vertical
 wires on M3, M5 and M7, 44% of its tracks. The new channel has about 440
 M3 and M5 tracks beside the reserved M7, which puts it at 58%. Seven
 stripes would give 12.9 um channels but a retry row 15 um wider, taken from
-the logic band west of it. The retry row spans 77.8 um to 181.7 um, under
+the logic band west of it. The retry row spans 77.8 um to 181.6 um, under
 the point pins.
 
 Pins
 ~~~~
 
 Every port keeps its edge and its share of that edge. The east edge then
-carries 9.1 pins per micron (8.4 in A), each of M4 and M6 taking a pin
-every 4.6 and 3.4 tracks. The north edge carries about 4.5 stream pins per
+carries 9.1 pins per micron on average (8.4 in A). The bucket bits are the
+densest part, 2,049 pins in 188.6 um (10.9 per micron), so M4 and M6 each
+take a pin every 3.8 and 2.5 free tracks, still over the two-track
+spacing. The north edge carries about 4.5 stream pins per
 micron on M5, one every 4.6 tracks.
 
 Timing and margins
@@ -558,16 +567,33 @@ The derivative runs A's stages with A's constraints, to the targets under
 Margins, and then B's ECO script with B's constraints on its routed
 database. That ECO repairs transitions to 100.1 ps, not B's 104.5 ps,
 because B's worst pin read at least 5.2 ps more on sign-off's extraction
-than on the flow's. This is to leave at least 3 ps at every pin at sign-off. Hold is
-repaired there with 2 ps over the 10 ps uncertainty, as in B.
+than on the flow's, and hold with 2 ps over the 10 ps uncertainty, as in
+B. The 5.2 ps comes from one pin, so it bounds the gap from below only. The
+margin is therefore judged by sign-off's ``electrical`` check on the
+finished database: if any pin reads over 107 ps, the ECO margin is raised
+and the ECO stage run again.
 
+- The starting utilisation is the derivative's own, 54.9%, and the
+  floorplan and utilisation checks hold the layout to it. Run 11's final
+  database held 9,755 um2 of standard cells and taps, so about 58% is
+  expected at the end.
+- The clock tree is A's stage and holds clock pins to 110 ps with the
+  placement margin. Run 11's tree read 94.1 ps at SS on sign-off's
+  extraction, 16 ps under the limit. The ECO leaves the tree as it is, so
+  a clock pin over 107 ps would be mended in the tree stage.
 - The issue loop stays inside the logic band, which shrinks, so its wires
   get shorter. The bank read paths to the request register lose 6 to 16 um.
-- The longest bank 1 write-data nets run from the write registers in the
-  datapath channel into the pin channels, as in A, and the channel is 5 um
-  shorter. Their coupling is repaired on the extraction in the ECO stages.
+- The write-data pins lie 39 um to 76 um from the channel end of each
+  macro edge, so the longest bank write-data nets run about 100 um from the
+  write registers in the datapath channel, mostly down a pin channel. A
+  minimum-pitch M3 wire of that length misses 100 ps at its far pin
+  whatever drives it, so these nets need a repeater part way down the pin
+  channel. The placement and route stages' transition repair inserts such
+  repeaters (B's worst pin, ``wire35331/A``, is one), and the ECO stages
+  size them on the extraction. The channel is 5 um shorter than in A, and
+  the pin channels are unchanged.
 - The power grid is A's. The same power on 14% less area should raise the
-  static drop from run 11's 0.92%, well inside 3%.
+  static drop from run 11's 0.92% to about 1.1%, well inside 3%.
 
 Margins
 -------

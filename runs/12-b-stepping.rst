@@ -209,6 +209,34 @@ clocks, and 10 ps of hold uncertainty on both clocks.
    * - ``equiv``, ``rtl``, ``drc``, ``lvs``
      - pass
 
+The three moved cells were named later by comparing every instance of
+run 11's and run 12's final databases (fill and taps included). Each was
+also resized, and the legaliser shifted it to make room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in A
+     - in B
+   * - ``_69106_``
+     - NAND2x1 at (50.760, 256.230) MX
+     - NAND2x2 at (50.706, 255.960) R0
+   * - ``place24480``
+     - BUFx3 at (193.806, 41.580) R0
+     - BUFx4f at (193.698, 41.580) R0
+   * - ``wire28482``
+     - BUFx6f at (73.656, 85.050) MX
+     - BUFx24 at (71.766, 85.050) MX
+
+No macro or flop moved. Sign-off's ``frozen`` check keeps ``logic`` and not
+``placement`` for B, because cells may move, so it does not hold macros and
+flops to A's places. The own check ``scripts/check_frozen_place.tcl`` (run
+by ``make signoff`` on B) does: on run 12's database all 24 macros and
+11,133 flops and clock gates keep A's master, place and orientation. It
+fails on ``tests/cases/frozen_place``, where one flop is moved and one macro
+turned.
+
 The own checks (``make own-checks LEVEL=b``, run by the same target) all
 pass: 16 scan chains of 11,121 flops shift through B's final netlist; the
 four-state reset simulation (on the synthesis netlist, which A and B
