@@ -3,6 +3,12 @@
 # as they are, so that A's and B's stage inputs never change. Each setting
 # below keeps this level's value: a write trace puts it back whenever a
 # shared script sets the variable.
+# The global placer counts the unused share of every partial blockage as
+# fixed area inside the port strip's region, wherever the blockage lies. At
+# A's 40% cap on the bank pin channels that is 4,869 um2, more than the
+# 15 um strip holds, and the placement diverges. An 80% cap counts
+# 1,623 um2 and leaves the strip's cells at about a third of what is left,
+# as in A.
 set settings {
   * {
     utilisation 0.549
@@ -10,6 +16,7 @@ set settings {
     datapath_channel 30.0
     south_band 10.0
     retry_pin_channel 9.0
+    pin_channel_density 0.8
   }
   eco/msm_slice_b.tcl {
     slew_margin 9
