@@ -22,3 +22,28 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(BUILD)/synth/$(DESIGN).v
 # Each make of this level builds the placement once, ahead of the floorplan
 # check, so that no two of them build it at the same time.
 compact-check_floorplan: compact-place
+
+# GLOBAL-ROUTE MAP
+# The route stage's global route on the clock tree's database, drawn by
+# layer, with the usage of the bands that the floorplan budget sized.
+COMPACT_BANDS := \
+  datapath-channel-mouth:184.0:190.2:96.2:126.2 \
+  datapath-channel-east:167.3:184.0:96.2:126.2 \
+  rows-at-strip:184.0:190.2:12.2:210.2 \
+  bank0-over-east-macro:167.3:184.0:126.2:210.2 \
+  bank1-over-east-macro:167.3:184.0:12.2:96.2 \
+  pin-channel-0:18.9:30.9:12.2:210.2 \
+  pin-channel-1:64.3:76.4:12.2:210.2 \
+  pin-channel-2:109.8:121.8:12.2:210.2 \
+  pin-channel-3:155.3:167.3:12.2:210.2 \
+  retry-channels:86.1:173.3:250.5:278.5 \
+  port-strip:190.2:205.2:2.2:286.5
+
+.PHONY: compact-congestion
+compact-congestion: compact-cts
+	@mkdir -p $(COMPACT_BUILD)/congestion
+	BUILD=$(COMPACT_BUILD) PNR_NETLIST=$(BUILD)/synth/$(DESIGN).v flow/$(COMPACT)/openroad.sh flow/$(COMPACT)/congestion.tcl \
+	  > $(COMPACT_BUILD)/congestion/congestion.log 2>&1 || { tail -20 $(COMPACT_BUILD)/congestion/congestion.log; exit 1; }
+	python3 flow/$(COMPACT)/congestion_map.py $(COMPACT_BUILD)/congestion/gcells.csv \
+	  --png $(COMPACT_BUILD)/congestion/map.png $(addprefix --band ,$(COMPACT_BANDS)) \
+	  | tee $(COMPACT_BUILD)/congestion/bands.txt
