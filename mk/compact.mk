@@ -46,4 +46,5 @@ compact-congestion: compact-cts
 	  > $(COMPACT_BUILD)/congestion/congestion.log 2>&1 || { tail -20 $(COMPACT_BUILD)/congestion/congestion.log; exit 1; }
 	python3 flow/$(COMPACT)/congestion_map.py $(COMPACT_BUILD)/congestion/gcells.csv \
 	  --png $(COMPACT_BUILD)/congestion/map.png $(addprefix --band ,$(COMPACT_BANDS)) \
+	  --adjustment M2:0.5 --adjustment M3:0.4 $(foreach layer,M4 M5 M6 M7,--adjustment $(layer):0.2) \
 	  | tee $(COMPACT_BUILD)/congestion/bands.txt

@@ -7,17 +7,19 @@ VIEWS_A_FROM  ?= $(BUILD)/final
 VIEWS_A_OUT   ?= $(BUILD)/views
 VIEWS_B_FROM  ?= build/$(DESIGN)_b/final
 VIEWS_B_OUT   ?= build/$(DESIGN)_b/views
+VIEWS_C_FROM  ?= build/$(DESIGN)_compact/b_eco/final
+VIEWS_C_OUT   ?= build/$(DESIGN)_compact/views
 VIEWS_SCRIPT  := flow/$(DESIGN)/views.tcl
 VIEWS_FLOW    := $(VIEWS_SCRIPT) flow/$(DESIGN)/setup.tcl flow/lib/flow.tcl flow/lib/backend.tcl
 VIEWS_MODES   := func shift capture
 VIEWS_CORNERS := SS TT FF
 
-.PHONY: views views-a views-b
+.PHONY: views views-a views-b views-compact
 
 # Each session takes four threads, so the sessions run one at a time.
-.NOTPARALLEL: views views-a views-b
+.NOTPARALLEL: views views-a views-b views-compact
 
-views: views-a views-b
+views: views-a views-b views-compact
 
 # A session writes its log beside the views and fails on an error of the
 # tool or on a view that is missing or empty, removing what it wrote.
@@ -71,3 +73,4 @@ endef
 
 $(eval $(call views_of,a,$(VIEWS_A_FROM),$(VIEWS_A_OUT),constraints))
 $(eval $(call views_of,b,$(VIEWS_B_FROM),$(VIEWS_B_OUT),eco/constraints))
+$(eval $(call views_of,compact,$(VIEWS_C_FROM),$(VIEWS_C_OUT),eco/constraints))

@@ -10,6 +10,9 @@ parser.add_argument("gcells")
 parser.add_argument("--png", required=True)
 parser.add_argument("--band", action="append", default=[],
                     help="name:x1:x2:y1:y2 in um; cells whose centre lies inside")
+parser.add_argument("--pixel", type=int, default=4, help="gcells to a pixel, each way")
+parser.add_argument("--adjustment", action="append", default=[],
+                    help="layer:share of capacity that the router holds back")
 args = parser.parse_args()
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -25,12 +28,26 @@ if missing:
     sys.exit(f"FAIL: no gcells for {', '.join(missing)} in {args.gcells}")
 
 
+# The router books the capacity that a layer adjustment holds back as usage,
+# so that share is taken out of both.
+held = {}
+for item in args.adjustment:
+    layer, share = item.split(":")
+    held[layer] = float(share)
+
+
+def booked(row):
+    capacity = float(row["capacity"])
+    used = float(row["usage"])
+    share = held.get(row["layer"], 0.0)
+    return max(0.0, used - share * capacity), (1 - share) * capacity
+
+
 def usage(row):
-    tracks = int(row["tracks"])
-    guides = int(row["guides"])
-    if tracks == 0:
-        return None if guides == 0 else float("inf")
-    return guides / tracks
+    used, capacity = booked(row)
+    if capacity == 0:
+        return None if used == 0 else float("inf")
+    return used / capacity
 
 
 # BANDS
@@ -40,31 +57,36 @@ for band in args.band:
     x1, x2, y1, y2 = map(float, bounds)
     figures = []
     for layer in LAYERS:
-        guides = tracks = 0
-        worst = 0.0
+        used = capacity = 0
+        shares = []
         for row in cells[layer]:
             x = float(row["x_um"]) + float(row["width_um"]) / 2
             y = float(row["y_um"]) + float(row["height_um"]) / 2
-            if x1 <= x <= x2 and y1 <= y <= y2 and int(row["tracks"]) > 0:
-                guides += int(row["guides"])
-                tracks += int(row["tracks"])
-                worst = max(worst, usage(row))
-        figures.append("-" if tracks == 0 else f"{100 * guides / tracks:4.0f}%/{100 * worst:4.0f}%")
+            if x1 <= x <= x2 and y1 <= y <= y2 and float(row["capacity"]) > 0:
+                row_used, row_capacity = booked(row)
+                used += row_used
+                capacity += row_capacity
+                shares.append(usage(row))
+        shares.sort()
+        high = shares[int(0.9 * (len(shares) - 1))] if shares else 0.0
+        figures.append("-" if capacity == 0 else f"{100 * used / capacity:4.0f}%/{100 * high:4.0f}%")
     print(f"{name:24} " + " ".join(f"{figure:>12}" for figure in figures))
-print("each band: mean usage of its gcells / worst gcell, guides over raw tracks")
+print("each band: usage over capacity of its gcells / their 90th percentile, by the global router, net of the")
+print("layer adjustments; obstructions such as macros and straps count as usage")
 
 # MAP
-# One panel a layer, west to east; green under 50%, through yellow at 80%
-# to red at 100%, magenta over 100%, grey where the layer has no tracks.
+# One panel a layer, west to east, each pixel the mean of a square of
+# gcells; green under 50%, through yellow at 80% to red at 100%, magenta
+# over 100%, grey where the layer has no capacity.
 xs = sorted({float(row["x_um"]) for row in cells["M2"]})
 ys = sorted({float(row["y_um"]) for row in cells["M2"]})
-column = {x: index for index, x in enumerate(xs)}
-line = {y: index for index, y in enumerate(ys)}
-scale = 2
+column = {x: index // args.pixel for index, x in enumerate(xs)}
+line = {y: index // args.pixel for index, y in enumerate(ys)}
+columns = max(column.values()) + 1
+lines = max(line.values()) + 1
 gap = 4
-panel_width = len(xs) * scale
-width = len(LAYERS) * panel_width + (len(LAYERS) - 1) * gap
-height = len(ys) * scale
+width = len(LAYERS) * columns + (len(LAYERS) - 1) * gap
+height = lines
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
 
@@ -83,12 +105,15 @@ def colour(value):
 
 
 for panel, layer in enumerate(LAYERS):
+    sums = defaultdict(lambda: [0.0, 0.0])
     for row in cells[layer]:
-        px = panel * (panel_width + gap) + column[float(row["x_um"])] * scale
-        py = height - (line[float(row["y_um"])] + 1) * scale
-        for dy in range(scale):
-            for dx in range(scale):
-                pixels[py + dy][px + dx] = colour(usage(row))
+        used, capacity = booked(row)
+        total = sums[(column[float(row["x_um"])], line[float(row["y_um"])])]
+        total[0] += used
+        total[1] += capacity
+    for (x, y), (used, capacity) in sums.items():
+        value = None if capacity == 0 else used / capacity
+        pixels[height - 1 - y][panel * (columns + gap) + x] = colour(value)
 
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
 
