@@ -151,3 +151,23 @@ that the stage does not have.
      - 0
      - 9,421
      - ``13-clean-rebuild.rst``
+   * - 14
+     - 95b0535, derivative
+     - floorplan; global placement diverged (GPL-0307)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``14-compact-placement-diverged.rst``
+   * - 15
+     - 0bf4e0f, derivative
+     - global route, then detailed route
+     - +10.2
+     - 0
+     - +11.9
+     - 0
+     - -
+     - 9,388 (clock tree)
+     - ``15-compact-first-route.rst``
