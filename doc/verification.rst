@@ -130,3 +130,12 @@ Gate level and layout
   build the RTL), not on the final netlists; these differ from it by scan,
   the clock tree, buffers and sizes, which ``equiv`` proves equal in
   functional mode but which the reset simulation itself has not seen.
+* The own frozen-placement check (``scripts/check_frozen_place.tcl``) holds
+  every macro, flop and clock gate of B to A's master, place and
+  orientation, which sign-off's ``frozen`` check does not do for B, since
+  B keeps ``logic`` and not ``placement``. It passes on run 12's database
+  (24 macros, 11,133 flops and clock gates) and fails on
+  ``tests/cases/frozen_place``. Its weaknesses: it finds flops by the
+  clock pin of their LEF view, it compares placement status only through
+  the location, and it loads both routed databases (about 20 s and
+  2.4 GB).
