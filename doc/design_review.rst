@@ -173,8 +173,10 @@ and one on timing and power.
        the flow's extraction and sign-off's, read at one pin, so it bounds
        the gap from below only and cannot promise 3 ps everywhere.
      - serious
-     - The margin is judged by sign-off's ``electrical`` check: a pin over
-       107 ps raises the ECO margin and the ECO stage is run again.
+     - The ECO's rounds run until no pin is over 100 ps on the flow's
+       extraction, not 110 ps, and the margin is judged by sign-off's
+       ``electrical`` check: a pin over 107 ps tightens the ECO's limit and
+       the ECO stage is run again.
      - sign-off ``electrical`` and its worst pins in the derivative's run
        record
    * - B's ECO freezes the clock tree, so a clock pin that the tree leaves

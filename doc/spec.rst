@@ -564,14 +564,17 @@ Timing and margins
 ~~~~~~~~~~~~~~~~~~
 
 The derivative runs A's stages with A's constraints, to the targets under
-Margins, and then B's ECO script with B's constraints on its routed
-database. That ECO repairs transitions to 100.1 ps, not B's 104.5 ps,
-because B's worst pin read at least 5.2 ps more on sign-off's extraction
-than on the flow's, and hold with 2 ps over the 10 ps uncertainty, as in
-B. The 5.2 ps comes from one pin, so it bounds the gap from below only. The
-margin is therefore judged by sign-off's ``electrical`` check on the
-finished database: if any pin reads over 107 ps, the ECO margin is raised
-and the ECO stage run again.
+Margins, and then B's ECO script on its routed database, with hold at 2 ps
+over the 10 ps uncertainty, as in B. B's worst pin read at least 5.2 ps
+more on sign-off's extraction than on the flow's (109.7 ps against at most
+104.5 ps), so for the derivative that ECO reads B's constraints with every
+pin tightened to 100 ps (``flow/msm_slice_compact/constraints``). It
+repairs to 95 ps and runs its rounds until no pin is over 100 ps on the
+flow's extraction. Sign-off judges the derivative by B's constraints, at
+110 ps. The 5.2 ps comes from one pin, so it bounds the gap from below
+only, and the margin is judged by sign-off's ``electrical`` check on the
+finished database: a pin over 107 ps tightens the ECO's limit and the ECO
+stage is run again.
 
 - The starting utilisation is the derivative's own, 54.9%, and the
   floorplan and utilisation checks hold the layout to it. Run 11's final

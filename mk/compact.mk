@@ -9,7 +9,8 @@ COMPACT_BUILD := build/$(COMPACT)
 COMPACT_FLOW  := flow/$(COMPACT)/run.tcl flow/$(COMPACT)/openroad.sh
 COMPACT_MAKE  := $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) PNR_NETLIST=$(BUILD)/synth/$(DESIGN).v \
   A_BUILD=$(COMPACT_BUILD) B_BUILD=$(COMPACT_BUILD)/b_eco OPENROAD=flow/$(COMPACT)/openroad.sh \
-  PNR_FLOW="flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl $(COMPACT_FLOW)"
+  PNR_FLOW="flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl $(COMPACT_FLOW)" \
+  B_SDCS="$(sort $(wildcard eco/constraints/*.sdc flow/$(COMPACT)/constraints/*.sdc))"
 
 COMPACT_STAGES := floorplan place check_floorplan scan cts route eco final gds b-eco b-final b-gds
 

@@ -19,7 +19,7 @@ set settings {
     pin_channel_density 0.8
   }
   eco/msm_slice_b.tcl {
-    slew_margin 9
+    sdc_dir flow/msm_slice_compact/constraints
   }
 }
 
