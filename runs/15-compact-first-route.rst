@@ -107,3 +107,50 @@ at most 73% on any layer. The east end of the channel, over the last macro,
 is the fullest band: 88% on M4 and 82% on M6, against 81% and 64% in A,
 which routed clean. The bank pin channels carry about 10 points more on M3
 than in A. No band overflows, so the detailed route went ahead.
+
+Detailed route
+--------------
+
+The detailed route converged like A's: 16,711 violations after the first
+pass (A: 16,714), then 2,141, 1,087, 15 and 0, and the stage ended with no
+DRC marker after 102 minutes (global route and its repair 48 of them).
+On the router's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A (run 11, route stage)
+     - derivative
+   * - setup WNS at SS
+     - +57.1 ps
+     - +25.9 ps
+   * - hold WNS at FF
+     - -7.8 ps
+     - +7.5 ps
+   * - pins over 110 ps
+     - 1,708
+     - 1,534
+   * - pins over 150 ps (stage's limit)
+     - 41
+     - 33
+   * - hold buffers
+     - 5.42% of cell area
+     - 5.57%
+   * - cell area
+     - 9,338 um2
+     - 9,426 um2
+   * - worst clock pin
+     - 164.6 ps
+     - 277.6 ps (``clkbuf_leaf_666_clk/A``)
+
+Setup is limited by the ingest counter path above. The two slowest clock
+pins are the inputs of two leaf buffers on one routed net, which the ECO
+stage splits as it did A's (``flow/msm_slice/eco.tcl`` splits every clock
+net whose far load is over 100 ps).
+
+The routed wires crossing a vertical line over the east-most macro
+(x = 175 um) were counted from the DEF: 496 on M6 over bank 0 and 521 over
+bank 1, and 856 in the datapath channel (235 on M2, 363 on M4, 258 on M6),
+against 882 in A's 35 um channel. In the 30 um channel that is 58% of the
+M4 tracks and 55% of the M6 tracks.

@@ -164,10 +164,10 @@ that the stage does not have.
    * - 15
      - 0bf4e0f, derivative
      - global route, then detailed route
-     - +10.2
+     - +25.9
      - 0
-     - +11.9
+     - +7.5
      - 0
-     - -
-     - 9,388 (clock tree)
+     - 0
+     - 9,426
      - ``15-compact-first-route.rst``
