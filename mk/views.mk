@@ -3,8 +3,8 @@
 # database and GDS are taken as they are: their content decides when the
 # views are redone, and no stage is rebuilt for them.
 
-VIEWS_A_FROM  ?= $(BUILD)/final
-VIEWS_A_OUT   ?= $(BUILD)/views
+VIEWS_A_FROM  ?= build/$(DESIGN)/final
+VIEWS_A_OUT   ?= build/$(DESIGN)/views
 VIEWS_B_FROM  ?= build/$(DESIGN)_b/final
 VIEWS_B_OUT   ?= build/$(DESIGN)_b/views
 VIEWS_C_FROM  ?= build/$(DESIGN)_compact/b_eco/final
