@@ -154,3 +154,25 @@ The routed wires crossing a vertical line over the east-most macro
 bank 1, and 856 in the datapath channel (235 on M2, 363 on M4, 258 on M6),
 against 882 in A's 35 um channel. In the 30 um channel that is 58% of the
 M4 tracks and 55% of the M6 tracks.
+
+Lost database
+-------------
+
+The stage's database did not survive. While its session ran, the
+derivative's ``run.tcl`` was edited (the B ECO's constraint folder). The
+tool reads its command file as it goes, not at once, so after the stage's
+last line it read the edited file from the old offset and stopped::
+
+    STAGE route done in 6123.0 s
+    Error: run.tcl, 43 invalid command name "value]"
+
+The make rule then removed ``route/msm_slice.odb`` as a failed stage's
+output. The DEF, SPEF and reports above are the stage's own. A make of the
+next stage then began to rebuild from the floorplan, because ``run.tcl``
+is an input of every stage; it was stopped after the floorplan and the
+placement, whose new databases have the MD5 sums stored for the old ones.
+The route stage was run again from the clock-tree database (run 16), with
+make told to take the floorplan, placement, scan and clock-tree databases as
+they are (``make -o``): the edit changes only a setting of B's ECO script,
+which no earlier stage runs. Scripts that a running session reads are not
+edited until it ends.

@@ -163,11 +163,21 @@ that the stage does not have.
      - ``14-compact-placement-diverged.rst``
    * - 15
      - 0bf4e0f, derivative
-     - global route, then detailed route
+     - detailed route; database lost (run.tcl edited during the run)
      - +25.9
      - 0
      - +7.5
      - 0
      - 0
      - 9,426
+     - ``15-compact-first-route.rst``
+   * - 16
+     - 204d00e (run.tcl of f790566), derivative, from run 15's clock tree
+     - route stage again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - ``15-compact-first-route.rst``
