@@ -4,7 +4,8 @@ msm_slice integration notes
 ``msm_slice`` is handed over as one flat hard block, 223.722 um wide and
 311.58 um tall, with its signal pins on all four edges, its supply pins on
 M9 and a third of M7 left free for the top's HBM buses. These notes give
-what the chip integrator needs to place, route, power and time it. The
+what the chip integrator needs to place, route, power and time it, and a
+last section gives the compact derivative. The
 function, ports and registers are in *Figurine-MSM slice specification*
 and *msm_slice interface*.
 
@@ -433,6 +434,86 @@ without driving cells; the tool leaves the clock uncertainty out of the
 models, as it leaves out the derates (A's and B's hold figures agree within
 0.1 ps although B's SDC has 10 ps of hold uncertainty and A's 5 ps), so the
 top applies its own.
+
+Compact derivative
+------------------
+
+``msm_slice_compact`` is the same netlist on a smaller block, 207.36 um
+wide and 288.63 um tall (59,850 um2, against 69,707 um2 for A), closed to
+B's limits: 110 ps on every pin and 10 ps of hold uncertainty in every
+mode. Its ports, modes, clocks, edges and the order of its pins are A's,
+and so are the views that ``make views-compact`` writes into
+``build/msm_slice_compact/views/`` from its final database in
+``build/msm_slice_compact/b_eco/final/``. The figures below are from its
+floorplan, which the later stages do not move; its clock latencies, port
+timing and IR drop are given here once its final database is built and
+signed off (not yet).
+
+Each pin group keeps its edge and its share of that edge, so the positions
+scale with the edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order
+     - position (um)
+     - pitch (um)
+   * - north
+     - M5
+     - ``s_axis_scalar_*``, as in A
+     - 4.236 to 62.076
+     - 0.224
+   * - north
+     - M5
+     - ``s_axis_point_*``, as in A
+     - 66.444 to 178.236
+     - 0.217
+   * - east
+     - M4 and M6
+     - ``adder_req_bucket[i]`` and ``adder_rsp_bucket[i]``, interleaved
+     - 2.940 to 184.656
+     - 0.089 (0.178 a bit)
+   * - east
+     - M4 and M6
+     - ``adder_req_valid``, ``_drain``, ``_last``, ``adder_rsp_valid``
+     - 186.876 to 191.248
+     - 1.46
+   * - east
+     - M4 and M6
+     - ``adder_req_point[0]`` to ``[511]``
+     - 193.452 to 285.648
+     - 0.180
+   * - south
+     - M5
+     - the fabric and test ports, as in A
+     - 52.284 to 155.100
+     - 0.836
+   * - west
+     - M4
+     - ``clk``, ``rst_n``
+     - 137.100 and 151.548
+     -
+
+The M7 reserve has eight stripes of 8.64 um at a pitch of 25.92 um (the
+die width over eight), again a third of the M7 tracks: x from 8.64 +
+25.92 k to 17.28 + 25.92 k um, k = 0 to 7. A top that routes its HBM
+buses over both blocks must allow for the different pitch.
+
+The M9 supply pins are 19 VSS straps at x = 3.36 + 10.8 k um and 19 VDD
+straps at x = 6.96 + 10.8 k um, k = 0 to 18, each 1.6 um wide and the
+full height of the block, with A's grid below them.
+
+What differs from A:
+
+* the outline, and with it every pin position and the reserve's pitch;
+* the bands inside (a 15 um port strip, a 30 um datapath channel and a
+  10 um south band, against 25, 35 and 20 um), which the top does not see;
+* the clock tree, built anew by A's stage on the new placement, so its
+  insertion delays and the mean arrival at the port registers are the
+  derivative's own;
+* the constraints in its views, which are B's.
 
 Estimates
 ---------
