@@ -5,7 +5,7 @@ msm_slice integration notes
 311.58 um tall, with its signal pins on all four edges, its supply pins on
 M9 and a third of M7 left free for the top's HBM buses. These notes give
 what the chip integrator needs to place, route, power and time it, and a
-last section gives the compact derivative. The
+section near the end gives the compact derivative. The
 function, ports and registers are in *Figurine-MSM slice specification*
 and *msm_slice interface*.
 
