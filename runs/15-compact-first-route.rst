@@ -176,3 +176,8 @@ make told to take the floorplan, placement, scan and clock-tree databases as
 they are (``make -o``): the edit changes only a setting of B's ECO script,
 which no earlier stage runs. Scripts that a running session reads are not
 edited until it ends.
+
+Run 16 ran the route stage again from the same clock-tree database
+(6,004 s). Its global-route repair printed the same figures, and its DEF
+equals run 15's byte for byte, so the figures above stand for it. Its
+database goes on to the ECO stages.

@@ -173,11 +173,11 @@ that the stage does not have.
      - ``15-compact-first-route.rst``
    * - 16
      - 204d00e (run.tcl of f790566), derivative, from run 15's clock tree
-     - route stage again
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - route stage again: DEF equal to run 15's, database kept
+     - +25.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,426
      - ``15-compact-first-route.rst``
