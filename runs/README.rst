@@ -173,11 +173,12 @@ that the stage does not have.
      - ``15-compact-first-route.rst``
    * - 16
      - 204d00e (run.tcl of f790566), derivative, from run 15's clock tree
-     - route stage again: DEF equal to run 15's, database kept
+     - route stage again (DEF equal to run 15's); ECO round 1 stopped in
+       its detailed route (DRT-1231, retry not converging)
      - +25.9
      - 0
      - +7.5
      - 0
      - 0
      - 9,426
-     - ``15-compact-first-route.rst``
+     - ``15-compact-first-route.rst``, ``16-compact-eco-stalled.rst``
