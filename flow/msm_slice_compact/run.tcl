@@ -28,6 +28,19 @@ proc keep_setting {value name1 name2 operation} {
   set variable $value
 }
 
+# PROCEDURES
+# After the shared ECO library, the derivative's own versions of some of
+# its procedures.
+rename source shared_source
+
+proc source {args} {
+  set result [uplevel 1 [list shared_source {*}$args]]
+  if {[file normalize [lindex $args end]] eq [file normalize flow/lib/eco.tcl]} {
+    uplevel #0 [list shared_source flow/msm_slice_compact/eco.tcl]
+  }
+  return $result
+}
+
 set script $::env(FLOW_SCRIPT)
 foreach {pattern values} $settings {
   if {![string match $pattern $script]} {
