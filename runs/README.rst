@@ -182,3 +182,23 @@ that the stage does not have.
      - 0
      - 9,426
      - ``15-compact-first-route.rst``, ``16-compact-eco-stalled.rst``
+   * - 17
+     - 914c8e4, derivative, from run 16's route
+     - ECO round 1 stopped again on the same pin (DRT-1231)
+     - +25.9
+     - 0
+     - +12.0
+     - -
+     - -
+     - -
+     - ``17-compact-eco-retry.rst``
+   * - 18
+     - 2581df7, derivative, from run 16's route
+     - ECO with a new global route before each retry; running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``17-compact-eco-retry.rst``

@@ -1,0 +1,22 @@
+Runs 17 and 18: derivative's ECO after the stop on a pin without access
+=======================================================================
+
+Run 17 (commit 914c8e4) ran the derivative's ECO stage again on run 16's
+route database with two changes of its own (``flow/msm_slice_compact/eco.tcl``):
+new and resized cells legalised a site clear of their neighbours, and the
+legalised database kept before the reroute. The repair was the same as in
+run 16, and the detailed route stopped again on the same pin::
+
+    [ERROR DRT-1231] Pin head_slot\[87\]_reg/SI does not have access point
+
+The kept database shows why the padding could not help: no cell next to
+``head_slot[87]_reg`` is new or resized, and its neighbours stand where
+the route stage put them. The pin's net, ``_02679_``, runs from
+``head_slot[93]_reg``, which abuts it, to three gates; the reason that its
+access point is lost in the ECO's route and not in the route stage was not
+found. The run was stopped in the flow's retry, which would have repeated
+run 16's second attempt.
+
+Run 18 (commit 2581df7) keeps both changes and, after such a stop, strips
+the pin's net and runs the global route again before the next detailed
+route, so that the retry does not work from the first attempt's guides.
