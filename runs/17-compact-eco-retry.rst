@@ -20,3 +20,13 @@ run 16's second attempt.
 Run 18 (commit 2581df7) keeps both changes and, after such a stop, strips
 the pin's net and runs the global route again before the next detailed
 route, so that the retry does not work from the first attempt's guides.
+
+Run 18 stopped on the same pin in its first attempt. Its second attempt,
+after a new global route, followed run 16's course (6,957 violations at
+half of its first pass, 9,275 at 60%) and was stopped there. A fresh
+global route alone does not help.
+
+Run 19 (commit d685702) replaces the shared reroute for the derivative.
+After a stop it strips again every net of the attempt, adds the stopped
+pin's net and the 60 routed nets whose pins span the stopped pin's cell,
+and routes them globally and in detail once more, at most four times.

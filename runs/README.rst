@@ -194,7 +194,19 @@ that the stage does not have.
      - ``17-compact-eco-retry.rst``
    * - 18
      - 2581df7, derivative, from run 16's route
-     - ECO with a new global route before each retry; running
+     - ECO round 1 stopped on the same pin; the retry after a new global
+       route did not converge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``17-compact-eco-retry.rst``
+   * - 19
+     - d685702, derivative, from run 16's route
+     - ECO with every touched net and the nets at the stopped pin routed
+       again; running
      - -
      - -
      - -
