@@ -30,3 +30,22 @@ Run 19 (commit d685702) replaces the shared reroute for the derivative.
 After a stop it strips again every net of the attempt, adds the stopped
 pin's net and the 60 routed nets whose pins span the stopped pin's cell,
 and routes them globally and in detail once more, at most four times.
+
+Run 19 stopped on the same pin in its first attempt, stripped 1,632 nets
+and routed them globally again, and its second attempt began where the
+first had stopped::
+
+    first attempt   Completing 40% with 3418 violations.
+                    [ERROR DRT-1231] Pin head_slot\[87\]_reg/SI does not have access point
+    second attempt  Completing 10% with 3418 violations.
+                    Completing 30% with 7110 violations.
+
+The router keeps its state from one call to the next within a session, so
+no retry in the same session starts clean, whatever is stripped; that
+explains runs 16, 18 and 19 alike. It was stopped there. Comparing the
+kept legalised database with the route stage's shows that the stopped net,
+``_02679_``, is not one of the 1,572 nets that the ECO touched: none of
+its five pins is on one of the 848 new, resized or moved cells. The stop
+is on an untouched net, as the tool notes on this kit describe, and a
+retry must run in a session of its own, or the first attempt must not
+meet the stop.

@@ -205,8 +205,8 @@ that the stage does not have.
      - ``17-compact-eco-retry.rst``
    * - 19
      - d685702, derivative, from run 16's route
-     - ECO with every touched net and the nets at the stopped pin routed
-       again; running
+     - ECO round 1 stopped on the same pin; the retry in the same session
+       began with the first attempt's violations and did not converge
      - -
      - -
      - -
