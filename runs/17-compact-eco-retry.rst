@@ -49,3 +49,25 @@ its five pins is on one of the 848 new, resized or moved cells. The stop
 is on an untouched net, as the tool notes on this kit describe, and a
 retry must run in a session of its own, or the first attempt must not
 meet the stop.
+
+A session outside the flow then took run 19's kept legalised database,
+stripped the 1,572 touched nets and the 60 routed nets whose pins span
+``head_slot[87]_reg`` before the first detailed route, and routed them
+globally and in detail. It passed the point of the stop without DRT-1231,
+so stripping the nets at that pin before the first attempt avoids it. Its
+first pass ended at 11,897 violations and the next fell only to about
+10,800 (A's ECO in run 11: 842, then 27), so the reroute of the touched
+nets in the derivative's crowded logic band converges slowly at best. The
+session was still routing when this record was written.
+
+Next
+----
+
+* Run the derivative's reroute so that it cannot meet the stop in its
+  first attempt, or retry in a session of its own from the kept database.
+* Find why the touched nets route so much worse than A's did: the 729
+  buffers of the transition repair (708 pins over 109.5 ps after the route
+  stage) land in the logic band, which run 15 placed at 39% of its free
+  area with the pin channels beside bank 0 at 21%. Fewer ECO changes
+  (repairing to the ECO's targets before the detailed route) or more room
+  in that band are the two ways to try.
