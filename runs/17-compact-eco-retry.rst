@@ -55,10 +55,12 @@ stripped the 1,572 touched nets and the 60 routed nets whose pins span
 ``head_slot[87]_reg`` before the first detailed route, and routed them
 globally and in detail. It passed the point of the stop without DRT-1231,
 so stripping the nets at that pin before the first attempt avoids it. Its
-first pass ended at 11,897 violations and the next fell only to about
-10,800 (A's ECO in run 11: 842, then 27), so the reroute of the touched
-nets in the derivative's crowded logic band converges slowly at best. The
-session was still routing when this record was written.
+first pass ended at 11,897 violations, and its second stood at 8,664 a
+third of the way through when this record was written (A's ECO in run 11:
+842 after the first pass, 27 after the second; the derivative's route
+stage: 16,711, then 2,141). The reroute of the touched nets in the
+derivative's crowded logic band converges slowly at best; whether it ends
+clean was not seen.
 
 Next
 ----
