@@ -20,6 +20,20 @@ $(PNR_HASHES)/%.md5: % FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
+# The inputs that every stage reads, defined ahead of the stage rules,
+# which take their prerequisites as they are read.
+PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+PNR_SDC     ?= constraints/func.sdc
+export PNR_NETLIST PNR_SDC BUILD
+
+PNR_FLOW   := flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl
+# The SDC sources its neighbours, so all of them count.
+PNR_SDCS   := $(sort $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc))
+OPENROAD   := openroad -no_init -no_splash -exit
+ROUTE_FLOW := $(sort $(PNR_FLOW) flow/lib/backend.tcl)
+# Scripts that only the ECO stages (A's and B's) read.
+ECO_FLOW   ?= flow/lib/eco.tcl
+
 include mk/*.mk
 
 clean:

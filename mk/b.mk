@@ -10,7 +10,7 @@ B_ROUNDS ?= 3
 
 b-eco: $(B_BUILD)/eco/$(DESIGN).odb
 
-$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb eco/msm_slice_b.tcl $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) flow/lib/eco.tcl)
+$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb eco/msm_slice_b.tcl $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW))
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/round_*.rpt
 	ECO_STEP=start $(OPENROAD) eco/msm_slice_b.tcl > $(@D)/start.log 2>&1 || { tail -20 $(@D)/start.log; exit 1; }

@@ -6,10 +6,11 @@
 # with B's constraints, on the derivative's final database.
 COMPACT       := $(DESIGN)_compact
 COMPACT_BUILD := build/$(COMPACT)
-COMPACT_FLOW  := flow/$(COMPACT)/run.tcl flow/$(COMPACT)/openroad.sh flow/$(COMPACT)/eco.tcl
+COMPACT_FLOW  := flow/$(COMPACT)/run.tcl flow/$(COMPACT)/openroad.sh
 COMPACT_MAKE  := $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) PNR_NETLIST=$(BUILD)/synth/$(DESIGN).v \
   A_BUILD=$(COMPACT_BUILD) B_BUILD=$(COMPACT_BUILD)/b_eco OPENROAD=flow/$(COMPACT)/openroad.sh \
   PNR_FLOW="flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl $(COMPACT_FLOW)" \
+  ECO_FLOW="flow/lib/eco.tcl flow/$(COMPACT)/eco.tcl" \
   B_SDCS="$(sort $(wildcard eco/constraints/*.sdc flow/$(COMPACT)/constraints/*.sdc))"
 
 COMPACT_STAGES := floorplan place check_floorplan scan cts route eco final gds b-eco b-final b-gds

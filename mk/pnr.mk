@@ -1,11 +1,3 @@
-PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-PNR_SDC     ?= constraints/func.sdc
-export PNR_NETLIST PNR_SDC BUILD
-
-PNR_FLOW   := flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl
-# The SDC sources its neighbours, so all of them count.
-PNR_SDCS   := $(sort $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc))
-OPENROAD   := openroad -no_init -no_splash -exit
 
 .PHONY: floorplan place check_floorplan
 

@@ -1,4 +1,3 @@
-ROUTE_FLOW := $(sort $(PNR_FLOW) flow/lib/backend.tcl)
 KIT_GDS    := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
               $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -40,7 +39,7 @@ $(BUILD)/route/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/cts/$(DESIGN).odb $(PNR
 ECO_ROUNDS ?= 3
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/route/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl)
+$(BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/route/$(DESIGN).odb $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW) flow/$(DESIGN)/eco.tcl)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/round_*.rpt
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
