@@ -10,8 +10,15 @@ COMPACT_FLOW  := flow/$(COMPACT)/run.tcl flow/$(COMPACT)/openroad.sh
 COMPACT_MAKE  := $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) PNR_NETLIST=$(BUILD)/synth/$(DESIGN).v \
   A_BUILD=$(COMPACT_BUILD) B_BUILD=$(COMPACT_BUILD)/b_eco OPENROAD=flow/$(COMPACT)/openroad.sh \
   PNR_FLOW="flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl $(COMPACT_FLOW)" \
-  ECO_FLOW="flow/lib/eco.tcl flow/$(COMPACT)/eco.tcl" \
+  ECO_FLOW="flow/lib/eco.tcl flow/$(COMPACT)/eco.tcl flow/$(COMPACT)/eco_openroad.sh" \
   B_SDCS="$(sort $(wildcard eco/constraints/*.sdc flow/$(COMPACT)/constraints/*.sdc))"
+
+# The ECO stages of this level run their sessions through eco_openroad.sh,
+# which starts a session again after a stop of its reroute on a pin without
+# access point.
+ifeq ($(BUILD),$(COMPACT_BUILD))
+$(BUILD)/eco/$(DESIGN).odb $(B_BUILD)/eco/$(DESIGN).odb: override OPENROAD := flow/$(COMPACT)/eco_openroad.sh
+endif
 
 COMPACT_STAGES := floorplan place check_floorplan scan cts route eco final gds b-eco b-final b-gds
 
