@@ -214,3 +214,14 @@ that the stage does not have.
      - -
      - -
      - ``17-compact-eco-retry.rst``
+   * - 20
+     - ca80b83, derivative, from run 16's route
+     - ECO round 1 routed the whole block again: clean, but a new set of
+       slow nets (753 pins over 110 ps); stopped in round 2
+     - +4.7
+     - 0
+     - -2.7
+     - -
+     - 0
+     - -
+     - ``20-compact-eco-full-reroute.rst``
