@@ -42,9 +42,23 @@ round 2.
 Round 2
 -------
 
-Round 2 changed cells on 169 nets, and its first session stopped on the
-same pin again; the second session stripped the 383 nets recorded there
-as well.
+Round 2 repaired the test modes' hold misses and the functional mode's
+one transition (109 cells changed, 169 nets touched). Its first session
+stopped on the same pin again; the second stripped the 383 nets recorded
+there as well (552 in all) and routed clean (1,611 violations after the
+first pass, then 5, 0). Round 2 left no miss, and the stage ended::
+
+    round 2 before func   setup -16.6  hold +12.0  slew_violations 1
+    round 2 routed func   setup  -1.1  hold +12.0  slew_violations 0
+    round 2 routed shift  hold +8.5    round 2 routed capture  hold +9.7
+
+with 56 pins over 110 ps. The hold buffers of the test modes cost the
+functional mode 16.6 ps of setup on the estimate, and 1.1 ps (2.2 ps of
+TNS) remains at SS on the flow's extraction. The ECO stage repairs hold
+and transitions only; B's ECO, which follows on this database, repairs
+setup after hold, under the 10 ps hold uncertainty and the 100 ps
+transition target of the derivative's ECO constraints. Fill and the GDS
+followed without error.
 
 Clean rebuild of the earlier stages
 -----------------------------------
