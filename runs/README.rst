@@ -225,3 +225,14 @@ that the stage does not have.
      - 0
      - -
      - ``20-compact-eco-full-reroute.rst``
+   * - 21
+     - 5f17af9, derivative, from run 16's route
+     - ECO stage ended with no miss: two rounds, each routed clean in a
+       new session after the stop on the same pin; fill and GDS
+     - -1.1
+     - -2.2
+     - +8.5
+     - -
+     - 0
+     - 9,499
+     - ``21-compact-eco-new-session.rst``
