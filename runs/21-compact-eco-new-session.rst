@@ -69,3 +69,32 @@ clock tree and route from its own empty build folder (the route stage in
 6,074 s on 8 threads). Each of the five databases, and the route stage's
 DEF, equals the working build's byte for byte, so the stages that this
 run and runs 16 to 20 took as built are what a clean checkout builds.
+
+Sign-off's reading of the ECO stage's final database
+----------------------------------------------------
+
+Sign-off (version 1.6d) was run on the derivative's A-level final
+database (``build/msm_slice_compact/final/``, fill and GDS after the ECO
+stage) with the derivative's configuration pointed at that folder, in a
+scratch copy that is not committed. This is not the derivative's sign-off,
+whose database is B's ECO on this one; it shows what B's ECO starts from.
+Of the checks that had ended when this record was written:
+
+* lock, size, structure, design, bench, placement, equiv, coverage,
+  crossings, lvs, grid, gatesim, parasitics, corners, macros, power, rtl,
+  routing, ir, drc and mutants passed; antenna and rebuilt were not
+  applicable;
+* IR drop 1.29% on VDD and 1.09% on VSS, static, over the 57 M9 pin
+  shapes of each rail;
+* DRC read 122 of the die's 609 windows of 10 um, with no marker in the
+  judged rules; the other 487 windows were not checked;
+* slack failed on one figure, setup at SS in ``func``: -1.1 ps
+  (``u_retry_buffer.write_enable_reg/QN`` to
+  ``u_retry_buffer.gen_queue[1].ring_slot[54][4]_reg/D``, 2 of 25,070
+  endpoints, 2.2 ps in all), the flow's own figure to the tenth;
+* electrical failed on transitions against the derivative's 110 ps: 56
+  pins over at SS (worst ``place15864/A``, 146.5 ps), 6 at TT, 3 at FF,
+  the same in every mode; the flow's extraction also counted 56.
+
+Both misses are what B's ECO repairs: it holds every net to its 100 ps
+constraint and repairs setup after hold.
