@@ -236,3 +236,14 @@ that the stage does not have.
      - 0
      - 9,499
      - ``21-compact-eco-new-session.rst``
+   * - 22
+     - 5f17af9, derivative, B's ECO on run 21's final database
+     - round 1 routed clean in a new session after a stop on another scan
+       pin; 197 pins over 100 ps left for round 2
+     - +16.3
+     - -
+     - +3.6
+     - -
+     - 0
+     - -
+     - ``22-compact-b-eco.rst``
