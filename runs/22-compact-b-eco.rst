@@ -34,4 +34,36 @@ extraction::
     round 1 routed func   setup +16.3  hold +3.6   slew_violations 197
 
 so 197 pins stayed over 100 ps (the worst, ``wire27632/A``, at 120.3 ps)
-for round 2, which was running when this record was written.
+for round 2.
+
+Round 2
+-------
+
+Round 2 changed 245 cells (46 upsized) and routed 427 nets again, without
+a stop this time, and left 10 pins over 100 ps in ``func`` (20 in the two
+test modes together)::
+
+    round 2 repaired func setup +16.3  hold +3.6   slew_violations 10
+    round 2 routed func   setup ...    hold +3.7   slew_violations 10
+
+The repair itself had left 10 pins over on its estimate. A timing session
+outside the flow, on round 2's database and extraction at SS under the
+derivative's functional SDC, lists them::
+
+    wire27632/A        150.5 ps     wire37156/A  108.1 ps
+    wire26667/A        143.1 ps     wire37157/Y  107.9 ps
+    wire37147/A        118.5 ps     wire35633/A  103.8 ps
+    wire37148/Y        118.4 ps     load_slew35634/Y, place22421/A  103.7 ps
+                                    place16334/A 102.2 ps
+
+The two worst are hops of the repair's own buffer chains across bank 1:
+``wire27633`` (BUFx24 at x = 67.4 um) drives ``wire27632`` (x = 112.9 um)
+on a net of 45 um between their places, and ``wire26668`` (BUFx24, x =
+70.8 um) drives ``wire26667`` (x = 119.1 um), 48 um apart. Both buffers
+stand in the pin channels on either side of a bank macro, so no buffer can
+go between them, and both drivers are already the largest buffer. Their
+routes detour: 112.4 um, of it 68.4 um on M2 and M3 and 3.5 um on M5, and
+151.6 um, 44.9 um of it on M2 and M3. A route straight over the macro on
+M5 or M6 would be about 45 um. Upsizing and more buffers cannot mend
+these pins; the cause is the router's path over the bank. Round 3 was
+running when this record was written.
