@@ -44,7 +44,7 @@ a stop this time, and left 10 pins over 100 ps in ``func`` (20 in the two
 test modes together)::
 
     round 2 repaired func setup +16.3  hold +3.6   slew_violations 10
-    round 2 routed func   setup ...    hold +3.7   slew_violations 10
+    round 2 routed func   setup +17.7  hold +3.7   slew_violations 10
 
 The repair itself had left 10 pins over on its estimate. A timing session
 outside the flow, on round 2's database and extraction at SS under the
