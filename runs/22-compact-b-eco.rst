@@ -65,5 +65,49 @@ go between them, and both drivers are already the largest buffer. Their
 routes detour: 112.4 um, of it 68.4 um on M2 and M3 and 3.5 um on M5, and
 151.6 um, 44.9 um of it on M2 and M3. A route straight over the macro on
 M5 or M6 would be about 45 um. Upsizing and more buffers cannot mend
-these pins; the cause is the router's path over the bank. Round 3 was
-running when this record was written.
+these pins; the cause is the router's path over the bank. In round 1 the
+first of them read 120.3 ps; round 2's drive ladder upsized its driver,
+which rerouted the net, and the new route was longer still.
+
+Round 3 and the stop
+--------------------
+
+Round 3 changed 19 cells and routed 34 nets again (no stop), and left 7
+pins over 100 ps in ``func``::
+
+    round 3 repaired func setup +17.7  hold +3.7   slew_violations 2
+    round 3 routed func   setup +17.3  hold +3.7   slew_violations 7
+
+and the make rule ended the stage as it must after three rounds::
+
+    B STOP misses remain after 3 rounds, see build/msm_slice_compact/b_eco/eco/eco.rpt
+
+The rule removed the stage's database; a copy of round 3's database and
+extraction, taken before the check step, was kept outside the project
+for reading. On it, at SS under the functional SDC::
+
+    wire27632/A   150.5 ps     wire37137/Y   119.3 ps
+    wire26667/A   143.1 ps     _42962_/A, u_adder_port.result_bucket[915]_reg/SI,
+    wire37136/A   119.4 ps     u_writeback.write_data[920]_reg/QN   104.7 to 104.8 ps
+
+Three pins (four with the driver pin ``wire37137/Y``) stand over the
+derivative's 110 ps limit and the rest within it, but the issue's margin
+of 3 ps at every pin asks for at most 107 ps on sign-off's extraction,
+which run 21 showed to read as the flow's does. Setup (+17.3 ps) and
+hold (+3.7 ps at FF under 10 ps of uncertainty) are met on the flow's
+extraction.
+
+Next
+----
+
+* The two hops across bank 1 need a route over the macro, not a repair:
+  their drivers are the largest buffer and nothing can stand between
+  them. Candidates, to be tried on the kept round 2 or 3 database before
+  another full run: routing such nets first (strip them alone and route
+  them globally before the others are stripped), or keeping the repair's
+  drive ladder off nets whose miss is the wire's and not the driver's,
+  since the upsize only rerouted the net into a longer path.
+* ``wire37136``/``wire37137``: a delay cell (HB1xp67) driving a BUFx2
+  22 um away, to be read the same way.
+* Until then B's ECO on the derivative stops after round 3, and with it
+  ``make compact`` and ``make signoff``.

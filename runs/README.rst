@@ -238,11 +238,12 @@ that the stage does not have.
      - ``21-compact-eco-new-session.rst``
    * - 22
      - 5f17af9, derivative, B's ECO on run 21's final database
-     - round 1 routed clean in a new session after a stop on another scan
-       pin; 197 pins over 100 ps left for round 2
-     - +16.3
+     - three rounds routed clean (round 1 in a new session after a stop
+       on another scan pin); 7 pins over 100 ps remained, three of them
+       over 110 ps, so the stage stopped
+     - +17.3
      - -
-     - +3.6
+     - +3.7
      - -
      - 0
      - -
