@@ -107,7 +107,9 @@ Next
   them globally before the others are stripped), or keeping the repair's
   drive ladder off nets whose miss is the wire's and not the driver's,
   since the upsize only rerouted the net into a longer path.
-* ``wire37136``/``wire37137``: a delay cell (HB1xp67) driving a BUFx2
-  22 um away, to be read the same way.
+* ``wire37137/Y`` to ``wire37136/A`` (119.4 ps) came with round 3 and has
+  not been read yet. In round 2 a like pair, ``wire37148`` (a delay cell,
+  HB1xp67) driving ``wire37147`` (BUFx2) 22 um away over 25.1 um of wire,
+  read 118.5 ps: there the driver is the weak part.
 * Until then B's ECO on the derivative stops after round 3, and with it
   ``make compact`` and ``make signoff``.
