@@ -65,9 +65,15 @@ go between them, and both drivers are already the largest buffer. Their
 routes detour: 112.4 um, of it 68.4 um on M2 and M3 and 3.5 um on M5, and
 151.6 um, 44.9 um of it on M2 and M3. A route straight over the macro on
 M5 or M6 would be about 45 um. Upsizing and more buffers cannot mend
-these pins; the cause is the router's path over the bank. In round 1 the
-first of them read 120.3 ps; round 2's drive ladder upsized its driver,
-which rerouted the net, and the new route was longer still.
+these pins; the cause is the router's path over the bank.
+
+Both hops come from the route stage's repair (run 16), where the drivers
+were BUFx6f and the nets already ran 114.8 and 113.6 um, but two thirds of
+it on M5 and M6 (76.4 and 59.9 um) and 37.4 and 34.6 um on M2 and M3. B's
+drive ladder took both drivers to BUFx24, and legalisation moved them by
+about 1 um; each change routed the net again, and the new routes keep to
+the low layers, whose resistance outweighs the stronger driver. The first
+pin read 120.3 ps after round 1 and 150.5 ps after round 2.
 
 Round 3 and the stop
 --------------------
@@ -106,7 +112,7 @@ Next
   another full run: routing such nets first (strip them alone and route
   them globally before the others are stripped), or keeping the repair's
   drive ladder off nets whose miss is the wire's and not the driver's,
-  since the upsize only rerouted the net into a longer path.
+  since the upsize only rerouted the net onto the low layers.
 * ``wire37137/Y`` to ``wire37136/A`` (119.4 ps) came with round 3 and has
   not been read yet. In round 2 a like pair, ``wire37148`` (a delay cell,
   HB1xp67) driving ``wire37147`` (BUFx2) 22 um away over 25.1 um of wire,
