@@ -69,9 +69,9 @@ these pins; the cause is the router's path over the bank.
 
 Both hops come from the route stage's repair (run 16), where the drivers
 were BUFx6f and the nets already ran 114.8 and 113.6 um, but two thirds of
-it on M5 and M6 (76.4 and 59.9 um) and 37.4 and 34.6 um on M2 and M3. B's
+it on M5 and M6 (76.4 and 59.9 um) and 32.5 and 34.6 um on M2 and M3. B's
 drive ladder took both drivers to BUFx24, and legalisation moved them by
-about 1 um; each change routed the net again, and the new routes keep to
+1 to 2 um; each change routed the net again, and the new routes keep to
 the low layers, whose resistance outweighs the stronger driver. The first
 pin read 120.3 ps after round 1 and 150.5 ps after round 2.
 
