@@ -5,19 +5,22 @@
 B_BUILD  := build/$(DESIGN)_b
 B_SDCS   := $(sort $(wildcard eco/constraints/*.sdc))
 B_ROUNDS ?= 3
+# The script that each session runs; a level may run B's script through one
+# of its own, which is then an input of this stage too.
+B_SCRIPT ?= eco/msm_slice_b.tcl
 
 .PHONY: b-eco b-final b-gds
 
 b-eco: $(B_BUILD)/eco/$(DESIGN).odb
 
-$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb eco/msm_slice_b.tcl $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW))
+$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW))
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/round_*.rpt
-	ECO_STEP=start $(OPENROAD) eco/msm_slice_b.tcl > $(@D)/start.log 2>&1 || { tail -20 $(@D)/start.log; exit 1; }
+	ECO_STEP=start $(OPENROAD) $(B_SCRIPT) > $(@D)/start.log 2>&1 || { tail -20 $(@D)/start.log; exit 1; }
 	@for round in $$(seq 1 $(B_ROUNDS)); do \
 	  for step in test func check; do \
 	    echo "B round $$round $$step"; \
-	    ECO_STEP=$$step ECO_ROUND=$$round $(OPENROAD) eco/msm_slice_b.tcl > $(@D)/eco_$${step}_$$round.log 2>&1 \
+	    ECO_STEP=$$step ECO_ROUND=$$round $(OPENROAD) $(B_SCRIPT) > $(@D)/eco_$${step}_$$round.log 2>&1 \
 	      || { tail -20 $(@D)/eco_$${step}_$$round.log; rm -f $@; exit 1; }; \
 	  done; \
 	  cat $(@D)/round_$$round.rpt; \

@@ -2,13 +2,16 @@
 # The same netlist on a smaller outline (msm_slice_compact). A's stage rules
 # run again in a make of their own, with this level's build folder and with
 # its openroad.sh in place of openroad, which runs A's scripts under the
-# settings of flow/msm_slice_compact/run.tcl. The last stage is B's ECO,
-# with B's constraints, on the derivative's final database.
+# settings of flow/msm_slice_compact/run.tcl. The last stage is B's ECO on
+# the derivative's final database, run through flow/msm_slice_compact/b_eco.tcl
+# with this level's constraints, in up to five rounds: run 22's three
+# rounds took the pins over the target from 1,767 to 197, 10 and 7.
 COMPACT       := $(DESIGN)_compact
 COMPACT_BUILD := build/$(COMPACT)
 COMPACT_FLOW  := flow/$(COMPACT)/run.tcl flow/$(COMPACT)/openroad.sh
 COMPACT_MAKE  := $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) PNR_NETLIST=$(BUILD)/synth/$(DESIGN).v \
   A_BUILD=$(COMPACT_BUILD) B_BUILD=$(COMPACT_BUILD)/b_eco OPENROAD=flow/$(COMPACT)/openroad.sh \
+  B_SCRIPT=flow/$(COMPACT)/b_eco.tcl B_ROUNDS=5 \
   PNR_FLOW="flow/lib/flow.tcl flow/$(DESIGN)/setup.tcl $(COMPACT_FLOW)" \
   ECO_FLOW="flow/lib/eco.tcl flow/$(COMPACT)/eco.tcl flow/$(COMPACT)/eco_openroad.sh" \
   B_SDCS="$(sort $(wildcard eco/constraints/*.sdc flow/$(COMPACT)/constraints/*.sdc))"
