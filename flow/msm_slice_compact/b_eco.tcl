@@ -57,6 +57,25 @@ proc b_procedures {} {
       return [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
     }
 
+    # Length of a routed wire's segments, in um (dbWire::getLength has no
+    # value in Tcl).
+    proc wire_length {wire} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set shape [odb::dbWirePathShape]
+      $paths begin $wire
+      set total 0
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          set box [$shape cget -shape]
+          if {![$box isVia]} {
+            set total [expr {$total + max([$box getDX], [$box getDY])}]
+          }
+        }
+      }
+      return [microns $total]
+    }
+
     proc detoured_nets {nets} {
       set found {}
       foreach net $nets {
@@ -65,7 +84,7 @@ proc b_procedures {} {
           continue
         }
         set span [pin_span $net]
-        set length [microns [$wire getLength]]
+        set length [wire_length $wire]
         if {$length > 2 * $span && $length - $span >= $::detour_excess_um} {
           lappend found $net
           puts [format "ECO: %s routed %.1f um for %.1f um between its pins" [$net getName] $length $span]
