@@ -1,0 +1,102 @@
+Run 23: the derivative's B ECO with its own script
+==================================================
+
+Run 22 stopped after three rounds with 7 pins over the 100 ps target, and
+read two causes in its rounds (``runs/22-compact-b-eco.rst``):
+
+* two buffer hops across bank 1 (``wire27633`` to ``wire27632`` and
+  ``wire26668`` to ``wire26667``, 46.8 and 47.7 um between the pins)
+  whose drivers the drive ladder had upsized. Each change routed the net
+  again with the round's other nets, and the new routes went round the
+  macros on M2 to M4, 114.3 and 152.8 um long, where the route stage had
+  run them mostly on M5 and M6. They read 150.5 and 143.1 ps;
+* nets driven by a hold cell (``HB1xp67``) that the repair had taken as a
+  repeater, which read 118.5 ps (round 2, ``wire37148``) and 119.4 ps
+  (round 3, ``wire37137``) on extraction after the repair had estimated
+  them under the target. Run 22's round-3 database holds 94 such
+  ``wire`` and 80 ``load_slew`` repeaters, against 17 and 13 in the
+  route stage's.
+
+What changed
+------------
+
+The derivative now runs B's script through ``flow/msm_slice_compact/b_eco.tcl``
+(commit 22ff7f3, with a0dadfd's fix of its wire length), which is an
+input of the derivative's B stage only (``B_SCRIPT`` in ``mk/b.mk``; A's
+and B's prerequisite lists are the same as before). B's script itself is
+unchanged. The file
+
+* keeps ``repair_design`` off the hold cells: they are dont_use during
+  each call and free again for the hold repair after it;
+* after the reroute of each round, routes again alone the nets that it
+  took far round (wire more than twice the half perimeter of the pins and
+  at least 30 um longer), among the nets it routed and those at pins over
+  the target before it; every other wire stays in place;
+* runs at most five rounds (``B_ROUNDS`` in ``mk/compact.mk``), since
+  run 22's third round ended the stage with 7 pins left.
+
+Probe on run 22's round-3 database
+----------------------------------
+
+Before the run, the cure was tried outside the make on the copy of
+run 22's round-3 database and extraction kept outside the project:
+
+* Stripping the two hop nets alone and routing them again (global route
+  with the flow's settings, then detailed route, 8 threads, 22 min) gave
+  guides straight across on M6 and wires of 49.1 and 53.1 um, 39.8 and
+  45.1 um of them on M6.
+* Its selection on that database, in a session that loads the file's
+  procedures without running B, found four nets at pins over 100 ps
+  (``net27631``, ``net26666``, ``net37135``, ``_04828_``) and took the
+  two hops as far round (114.3 um for 46.8 um, 152.8 um for 47.7 um).
+* A functional step of B's script through the new file, as a round 4 on
+  that database (scratch build folder): the repair left 2 pins over on
+  its estimate, the reroute of its 10 nets ran, then the two hops were
+  routed again alone in the same session, and no net stayed far round
+  (``detoured_nets 2``, ``detoured_nets_after_alone 0``). On the new
+  extraction::
+
+      round 4 repaired func setup +17.3  hold +3.7   slew_violations 2
+      round 4 routed func   setup +17.3  hold +3.7   slew_violations 0
+
+  with no DRC marker. ``wire27632/A`` read 25.6 ps and ``wire26667/A``
+  25.7 ps at SS, and no pin was over 104 ps. The second detailed route of
+  the session converged as the one in a new session had (16 violations
+  after its first pass, then 2 and 0, against 16, 1 and 0).
+
+The probe's round 4 stands on run 22's database, which no make rebuilds;
+it is not a result of the flow. Run 23 is that flow from the start of
+B's ECO.
+
+The run
+-------
+
+Run 23 is ``make THREADS=8 compact-b-eco`` at a0dadfd in the working
+build, from run 21's final database (the stages before it were up to
+date; their databases are byte for byte those of the clean clone's
+rebuild). A clean clone of the same commit runs the same stage as part
+of ``make signoff``, about 80 minutes behind.
+
+Round 1: the test modes needed no hold repair. The functional session
+repaired the 1,767 pins over 100 ps and setup::
+
+    round 1 before func   setup -1.1   hold +7.0   slew_violations 1767
+    round 1 repaired func setup +36.2  hold +2.1   slew_violations 2
+
+(run 22: +12.9 ps and +4.0 ps; the repair now buffers with BUFx cells
+where it took hold cells before). Its detailed route stopped on a pin
+without access point in three sessions, each on a new pin in the
+router's third pass, and routed clean in the fourth with 1,084 recorded
+nets stripped besides the round's 2,242::
+
+    session 1   u_scheduler.busy[450]_reg/SI                 457 nets recorded
+    session 2   u_ingest.u_scalar_buffer.skid_data[206]_reg/SI, then
+                u_scheduler.busy[256]_reg/SE in the same pass    263
+    session 3   u_scheduler.busy[256]_reg/SE                 367
+
+Session 2's log names two stopped pins, but the session records the
+nets at the first only, so session 3 stopped on the second: one session
+(about 35 minutes) lost. The nets that the route then took far round
+were 55 (the worst ``net27671``, 154.0 um for 39.7 um between its
+pins); their second route, alone, held at 2 violations from its
+third pass to past its 58th.
