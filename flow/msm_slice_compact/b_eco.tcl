@@ -1,18 +1,22 @@
 # B STEPPING ON THE DERIVATIVE
 # Runs B's ECO script, eco/msm_slice_b.tcl, as released, with this level's
-# constraints and two procedures of its own, both from run 22's reading:
+# constraints and procedures of its own, from the reading of runs 22 and 23:
 # - repair_design may not take a hold cell (HB*xp67) as a repeater. These
 #   delay cells have the weakest drive of the kit, and in rounds 2 and 3 of
 #   run 22 a net driven by one read 118.5 and 119.4 ps on extraction after
 #   the repair had estimated it under the limit. Hold repair still uses them.
-# - A net that the reroute takes far round, or one over the limit whose
-#   wire goes far round, is routed again alone. In run 22
-#   the drive ladder upsized two buffers that drive across bank 1 over M6;
-#   the reroute of their nets, in a single route with the other nets of the
-#   round, went round the macros on M2 to M4 (112 and 152 um for 46 and
-#   47 um between their pins), and the nets read 150.5 and 143.1 ps. Routed
-#   again alone on the same database, with every other wire in place, they
-#   took 49 and 53 um, almost all on M6.
+# - A net at a pin over the target whose wire goes far round is routed
+#   again alone after the round's reroute. In run 22 the drive ladder
+#   upsized two buffers that drive across bank 1; the reroute of their
+#   nets, in a single route with the other nets of the round, went round
+#   the macros on M2 to M4 (114 and 153 um for 47 and 48 um between their
+#   pins), and the nets read 150.5 and 143.1 ps. Routed again alone on the
+#   same database, with every other wire in place, they took 49 and 53 um,
+#   almost all on M6.
+# - A stop of a detailed route on pins without access point records the
+#   nets at every such pin in the log, and never a clock net.
+# - Nets at routing markers left by the reroute are routed again once more,
+#   and a marker left after that stops the session.
 # This file is an input of this level's B stage only; the derivative's
 # own ECO stage and every stage of A and B are unchanged by it.
 set b_sdc_dir flow/msm_slice_compact/constraints
@@ -93,33 +97,6 @@ proc b_procedures {} {
       return $found
     }
 
-    # The nets on the named cells and those recorded at earlier stops, as
-    # the reroute took them.
-    proc rerouted_nets {names} {
-      set block [ord::get_db_block]
-      set nets {}
-      foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL"} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-      set extra [expr {[info exists ::env(REROUTE_EXTRA)] ? $::env(REROUTE_EXTRA) : ""}]
-      foreach name [read_names $extra] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-          dict set nets $name $net
-        }
-      }
-      return [dict values $nets]
-    }
-
     # The nets at pins over the limit in the timing as it stands, most of
     # them with their extracted wires.
     proc slow_nets {dir} {
@@ -140,64 +117,161 @@ proc b_procedures {} {
         }
       }
       close $file
+      return [dict values $nets]
+    }
+
+    # Clock nets are never recorded at a stop. In run 23 the nets recorded
+    # at its three stops took in clock trunks whose pins span the stopped
+    # cells (clknet_6_15_0_clk among them); routed again, that trunk ran on
+    # M4 and M5 where the route stage had put it on M6 and M7, and its
+    # sink clock_split_16_1/A read 127.2 ps, which B may not repair.
+    rename nets_near nets_near_all
+
+    proc nets_near {inst halo} {
+      set nets {}
+      foreach net [nets_near_all $inst $halo] {
+        if {[$net getSigType] ne "CLOCK"} {
+          lappend nets $net
+        }
+      }
       return $nets
+    }
+
+    proc stopped_pins {log} {
+      set file [open $log]
+      set text [read $file]
+      close $file
+      set pins {}
+      foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+        if {$pin ni $pins} {
+          lappend pins $pin
+        }
+      }
+      return $pins
+    }
+
+    # The nets named by the router's markers.
+    proc marker_nets {dir} {
+      set nets {}
+      if {![file exists $dir/drc.rpt]} {
+        return $nets
+      }
+      set file [open $dir/drc.rpt]
+      set text [read $file]
+      close $file
+      set block [ord::get_db_block]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      return [dict values $nets]
+    }
+
+    # Strips the nets and routes them again with every other wire in place.
+    # A stop on a pin without access point is recorded as the first route
+    # records it, and the next session strips the nets at that pin in its
+    # first route.
+    proc route_alone {nets dir tag} {
+      strip_wires $nets
+      global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$tag.rpt
+      set log $dir/detailed_route_$tag.log
+      if {![catch {tee -file $log [list detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+        return
+      }
+      set marker [expr {[info exists ::env(REROUTE_MARKER)] ? $::env(REROUTE_MARKER) : ""}]
+      set extra [expr {[info exists ::env(REROUTE_EXTRA)] ? $::env(REROUTE_EXTRA) : ""}]
+      set pins [stopped_pins $log]
+      if {$marker eq "" || $extra eq "" || $pins eq {}} {
+        error "detailed route ($tag) failed: $message"
+      }
+      record_stops $pins $extra $marker
+      error "detailed route ($tag) stopped on [llength $pins] pins without access point; the nets at them are recorded for the next session"
+    }
+
+    # Appends the nets at each stopped pin to the list of the next session.
+    proc record_stops {pins extra marker} {
+      set block [ord::get_db_block]
+      set count 0
+      set file [open $extra a]
+      foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ ""} $pin]]
+        }
+        if {$iterm eq "NULL"} {
+          close $file
+          error "detailed route stopped on $pin, which the database does not have"
+        }
+        foreach net [concat [list [$iterm getNet]] [nets_near [$iterm getInst] [expr {3 * [$block getDbUnitsPerMicron]}]]] {
+          puts $file [$net getName]
+          incr count
+        }
+      }
+      close $file
+      if {$marker ne ""} {
+        set file [open $marker w]
+        puts $file "[lindex $pins 0] $count"
+        close $file
+      }
     }
 
     rename reroute_cells reroute_together
 
-    # A stop of the second route on a pin without access point is recorded
-    # as the first route records it, and the next session strips the nets at
-    # that pin in its first route.
+    # After the reroute of the round: a stop records the nets at every pin
+    # that the router's log names, not only at the first. Then the nets at
+    # pins over the target before the reroute whose wires go far round are
+    # routed again alone. Run 23 took every far-round net that the round had
+    # routed, 55: 33 of them stayed far round, and the route left 2 markers.
+    # Nets named by markers are routed again once more; a marker left after
+    # that stops the session.
     proc reroute_cells {names dir} {
-      set candidates [slow_nets $dir]
-      set count [reroute_together $names $dir]
-      foreach net [rerouted_nets $names] {
-        dict set candidates [$net getName] $net
+      set slow [slow_nets $dir]
+      if {[catch {reroute_together $names $dir} count options]} {
+        set marker [expr {[info exists ::env(REROUTE_MARKER)] ? $::env(REROUTE_MARKER) : ""}]
+        set extra [expr {[info exists ::env(REROUTE_EXTRA)] ? $::env(REROUTE_EXTRA) : ""}]
+        if {$marker ne "" && [file exists $marker] && [file size $marker] > 0} {
+          set file [open $marker]
+          set first [lindex [split [string trim [read $file]]] 0]
+          close $file
+          set others {}
+          foreach pin [stopped_pins $dir/detailed_route.log] {
+            if {$pin ne $first} {
+              lappend others $pin
+            }
+          }
+          if {$others ne {}} {
+            record_stops $others $extra ""
+            puts "ECO: the nets at [llength $others] further stopped pins are recorded too"
+          }
+        }
+        return -options $options $count
       }
-      set detours [detoured_nets [dict values $candidates]]
+      set detours [detoured_nets $slow]
       set file [open $dir/detours.rpt a]
       puts $file "detoured_nets [llength $detours]"
       close $file
-      if {$detours eq {}} {
-        return $count
-      }
-      puts "ECO: [llength $detours] nets taken far round are routed again alone"
-      strip_wires $detours
-      global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_alone.rpt
-      set log $dir/detailed_route_alone.log
-      if {![catch {tee -file $log [list detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
-        set still [detoured_nets $detours]
+      if {$detours ne {}} {
+        puts "ECO: [llength $detours] nets over the target taken far round are routed again alone"
+        route_alone $detours $dir alone
         set file [open $dir/detours.rpt a]
-        puts $file "detoured_nets_after_alone [llength $still]"
+        puts $file "detoured_nets_after_alone [llength [detoured_nets $detours]]"
         close $file
-        return $count
       }
-      set file [open $log]
-      set text [read $file]
-      close $file
-      set marker [expr {[info exists ::env(REROUTE_MARKER)] ? $::env(REROUTE_MARKER) : ""}]
-      set extra [expr {[info exists ::env(REROUTE_EXTRA)] ? $::env(REROUTE_EXTRA) : ""}]
-      if {$marker eq "" || $extra eq "" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-        error "detailed route of the nets taken far round failed: $message"
+      set marked [marker_nets $dir]
+      if {$marked ne {}} {
+        puts "ECO: [llength $marked] nets at routing markers are routed again alone"
+        route_alone $marked $dir markers
+        set left [drc_markers $dir]
+        if {$left > 0} {
+          error "detailed route left $left markers after routing the nets at them again"
+        }
       }
-      set block [ord::get_db_block]
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "detailed route stopped on $pin, which the database does not have"
-      }
-      set nets [concat [list [$iterm getNet]] [nets_near [$iterm getInst] [expr {3 * [$block getDbUnitsPerMicron]}]]]
-      set file [open $extra a]
-      foreach net $nets {
-        puts $file [$net getName]
-      }
-      close $file
-      set file [open $marker w]
-      puts $file "$pin [llength $nets]"
-      close $file
-      error "detailed route of the nets taken far round stopped on $pin; [llength $nets] nets at it recorded for the next session"
+      return $count
     }
   }
 }
