@@ -74,8 +74,8 @@ The run
 Run 23 is ``make THREADS=8 compact-b-eco`` at a0dadfd in the working
 build, from run 21's final database (the stages before it were up to
 date; their databases are byte for byte those of the clean clone's
-rebuild). A clean clone of the same commit runs the same stage as part
-of ``make signoff``, about 80 minutes behind.
+rebuild). A clean clone of the same commit ran the same stage as part of
+``make signoff``, about 80 minutes behind, and was stopped with it.
 
 Round 1: the test modes needed no hold repair. The functional session
 repaired the 1,767 pins over 100 ps and setup::
@@ -85,18 +85,72 @@ repaired the 1,767 pins over 100 ps and setup::
 
 (run 22: +12.9 ps and +4.0 ps; the repair now buffers with BUFx cells
 where it took hold cells before). Its detailed route stopped on a pin
-without access point in three sessions, each on a new pin in the
-router's third pass, and routed clean in the fourth with 1,084 recorded
-nets stripped besides the round's 2,242::
+without access point in three sessions, each in the router's third pass,
+and routed clean in the fourth with 1,084 recorded nets stripped besides
+the round's 2,242::
 
     session 1   u_scheduler.busy[450]_reg/SI                 457 nets recorded
     session 2   u_ingest.u_scalar_buffer.skid_data[206]_reg/SI, then
                 u_scheduler.busy[256]_reg/SE in the same pass    263
     session 3   u_scheduler.busy[256]_reg/SE                 367
 
-Session 2's log names two stopped pins, but the session records the
+Session 2's log names two stopped pins, but the session recorded the
 nets at the first only, so session 3 stopped on the second: one session
-(about 35 minutes) lost. The nets that the route then took far round
-were 55 (the worst ``net27671``, 154.0 um for 39.7 um between its
-pins); their second route, alone, held at 2 violations from its
-third pass to past its 58th.
+(about 35 minutes) lost. The nets that the route took far round were 55
+(the worst ``net27671``, 154.0 um for 39.7 um between its pins). Their
+second route, alone, held at 2 violations from its third pass to its
+64th and ended with them: two M2 spacing markers of ``net36168`` against
+the edge of bank 1's slice-4 macro. Of the 55, 33 were still far round.
+The round ended (1,316 cells changed, 86 upsized, 3,326 nets routed
+again, the largest move 20.1 um) with::
+
+    round 1 routed func   setup +37.9  hold -0.8   slew_violations 119
+    clock_slew_max_ps 127.2 at clock_split_16_1/A
+    drc_markers 2
+
+Why the run was stopped
+-----------------------
+
+Round 2 had started when the run was stopped, since it could not end
+clean:
+
+* The clock pin ``clock_split_16_1/A`` read 127.2 ps (93.8 ps at most on
+  any clock pin at the end of run 21's ECO stage, the flow's figure). Its net, the trunk
+  ``clknet_6_15_0_clk``, was among the nets recorded at the stops: the
+  nets recorded at a stopped pin include those whose pins span the box
+  round it, and a session outside the flow on the round's legalised
+  database finds 14 and 15 clock nets, trunks among them, at the first and
+  third stopped pins. Routed again, the trunk ran 101.5 um on M5 and
+  38.0 um on M4 where the route stage had put 91.2 um on M7 and 32.6 um
+  on M6. B freezes the clock tree and repairs no clock pin, so no later
+  round could mend it.
+* The two markers were left by the second route, and B's rounds count
+  transition and hold misses, not markers.
+* 44 pins were over 107 ps, the worst ``place22344/A`` at 177.0 ps,
+  ``place16612/A`` 155.1 ps and ``place16356/A`` 138.6 ps (a timing
+  session on the round's database and extraction at SS under the
+  derivative's functional SDC; 117 pins over 100 ps there).
+
+Copies of round 1's database and extraction were kept outside the
+project for the next probe.
+
+Next
+----
+
+``flow/msm_slice_compact/b_eco.tcl`` at c8e01e0:
+
+* records the nets at every pin that a stopped route names, and never a
+  clock net;
+* routes alone only the nets at pins over the target before the reroute
+  whose wires go far round (on round 1's database: 48 such nets, 10 of
+  them far round), since routing all 55 far-round nets of the round
+  alone shortened 22 and left markers;
+* routes again once more the nets at any marker the reroute leaves, and
+  stops the session if a marker remains.
+
+A session outside the flow that loads the procedures on round 1's
+database checked the selection (48 slow nets, 10 far round), the stopped
+pins read from session 2's log (both), the nets recorded at them (no
+clock net; 257 of 267 and 486 of 501 nets kept) and the nets read from the
+markers (``net36168``). Its routing steps have not run yet. The next run
+of the stage starts from the beginning of B's ECO.

@@ -248,3 +248,16 @@ that the stage does not have.
      - 0
      - -
      - ``22-compact-b-eco.rst``
+   * - 23
+     - a0dadfd, derivative, B's ECO through ``b_eco.tcl``
+     - round 1 routed in its fourth session after three stops; a clock
+       trunk recorded at the stops was routed again onto M4 and M5
+       (127.2 ps at its sink) and a second route left 2 markers, so the
+       run was stopped in round 2
+     - +37.9
+     - -
+     - -0.8
+     - -
+     - 2
+     - -
+     - ``23-compact-b-eco-detours.rst``
