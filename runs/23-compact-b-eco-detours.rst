@@ -152,5 +152,21 @@ A session outside the flow that loads the procedures on round 1's
 database checked the selection (48 slow nets, 10 far round), the stopped
 pins read from session 2's log (both), the nets recorded at them (no
 clock net; 257 of 267 and 486 of 501 nets kept) and the nets read from the
-markers (``net36168``). Its routing steps have not run yet. The next run
-of the stage starts from the beginning of B's ECO.
+markers (``net36168``).
+
+The script was then run as round 2 on round 1's database (test and
+functional steps, scratch build folder outside the project). The test
+modes mended the one hold miss (+2.4 ps at FF). The functional repair
+left 5 pins over on its estimate, and its route of 286 nets ran in one
+session with no stop, at 3 violations from its fifth pass and clean at its
+58th (47 minutes with the global route). No slow net was left far round, and no marker
+remained::
+
+    round 2 repaired func setup +37.9  hold +2.4   slew_violations 5
+    round 2 routed func   setup +37.7  hold +2.4   slew_violations 8
+    clock_slew_max_ps 127.2 at clock_split_16_1/A
+    drc_markers 0
+
+The clock pin is round 1's, and this database keeps it: the probe shows
+the new steps at work, not a database to go on from. The next run of
+the stage starts from the beginning of B's ECO.
