@@ -15,7 +15,7 @@ b-eco: $(B_BUILD)/eco/$(DESIGN).odb
 
 $(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW))
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/round_*.rpt
+	rm -f $@ $(@D)/round_*.rpt $(@D)/detours.rpt
 	ECO_STEP=start $(OPENROAD) $(B_SCRIPT) > $(@D)/start.log 2>&1 || { tail -20 $(@D)/start.log; exit 1; }
 	@for round in $$(seq 1 $(B_ROUNDS)); do \
 	  for step in test func check; do \

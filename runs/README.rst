@@ -261,3 +261,16 @@ that the stage does not have.
      - 2
      - -
      - ``23-compact-b-eco-detours.rst``
+   * - 24
+     - 9c3ea5b, derivative, B's ECO from its start through ``b_eco.tcl``
+     - three rounds routed clean (round 1 in its fourth session after
+       three stops on scan pins without access point); no pin over
+       100 ps in any mode on the flow's extraction, clock pins at most
+       91.5 ps, no marker
+     - +39.1
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 9,655
+     - ``24-compact-b-eco.rst``
