@@ -95,6 +95,17 @@ round 1's four sessions. Its figures are the flow's, on its own
 extraction; the sign-off figures of this database come from the
 derivative's sign-off run, which follows its fill and GDS stages.
 
+Clean clone
+~~~~~~~~~~~
+
+The clean clone's run of the stage, beside it at the same thread count,
+went through the same stops and rounds and ended at 08:39. Its B ECO
+database and its final database, DEF and netlist (``make compact`` then
+ran the fill and GDS stages in a minute each) are byte for byte those of
+the working build. Its ``make signoff`` was stopped as it started the
+sign-off runs, since the derivative's ``record`` check has no row to
+compare with until the first ``--record`` run is committed.
+
 What it decided
 ---------------
 
