@@ -444,10 +444,11 @@ B's limits: 110 ps on every pin and 10 ps of hold uncertainty in every
 mode. Its ports, modes, clocks, edges and the order of its pins are A's,
 and so are the views that ``make views-compact`` writes into
 ``build/msm_slice_compact/views/`` from its final database in
-``build/msm_slice_compact/b_eco/final/``. The figures below are from its
-floorplan, which the later stages do not move; its clock latencies, port
-timing and IR drop are given here once its final database is built and
-signed off (not yet).
+``build/msm_slice_compact/b_eco/final/``. The pin, stripe and strap
+figures below are from its floorplan, which the later stages do not move;
+the clock and port figures are from the views that ``make views-compact``
+wrote from run 24's final database at commit dec58d1, printed by
+``scripts/views_summary.py``.
 
 Each pin group keeps its edge and its share of that edge, so the positions
 scale with the edges:
@@ -504,6 +505,102 @@ buses over both blocks must allow for the different pitch.
 The M9 supply pins are 19 VSS straps at x = 3.36 + 10.8 k um and 19 VDD
 straps at x = 6.96 + 10.8 k um, k = 0 to 18, each 1.6 um wide and the
 full height of the block, with A's grid below them.
+
+Clock pin capacitance (SS / TT / FF): ``clk`` 3.36 / 3.53 / 3.81 fF and
+``hclk`` 8.88 / 9.06 / 9.34 fF (A: 3.02 / 3.20 / 3.48 and 6.18 / 6.36 /
+6.63 fF). Insertion delay to the registers, as in A's table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``clk``
+     - SS
+     - 11,065
+     - 253.2
+     - 289.9
+     - 377.9
+   * - ``clk``
+     - TT
+     - 11,065
+     - 198.4
+     - 224.8
+     - 291.7
+   * - ``clk``
+     - FF
+     - 11,065
+     - 168.2
+     - 188.8
+     - 243.2
+   * - ``hclk``
+     - SS
+     - 66
+     - 56.6
+     - 58.7
+     - 60.3
+   * - ``hclk``
+     - TT
+     - 66
+     - 43.7
+     - 45.7
+     - 47.4
+   * - ``hclk``
+     - FF
+     - 66
+     - 36.3
+     - 38.4
+     - 40.1
+
+The models' worst port figures over every bit of each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``adder_rsp_*``
+     - ``clk``
+     - -52.7 / -65.7 / -69.7
+     - 221.3 / 170.2 / 146.1
+   * - ``s_axis_*`` inputs
+     - ``clk``
+     - 7.9 / -21.0 / -34.1
+     - 198.0 / 159.6 / 141.8
+   * - ``ahb_*`` inputs and ``hresetn``
+     - ``hclk``
+     - 297.2 / 204.5 / 154.1
+     - -6.1 / -0.7 / 6.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - load
+     - clock to output SS / TT / FF (ps)
+   * - ``adder_req_*``
+     - ``clk``
+     - 5 fF
+     - 406.4 to 530.3 / 301.7 to 388.3 / 242.1 to 308.3
+   * - ``s_axis_*_tready``
+     - ``clk``
+     - 10 fF
+     - 500.8 to 532.5 / 372.7 to 391.5 / 301.3 to 312.2
+   * - ``ahb_*`` outputs
+     - ``hclk``
+     - 10 fF
+     - 211.5 to 274.7 / 149.4 to 192.2 / 114.6 to 145.3
+
+The ``clk`` inputs need data held up to 221 ps past the edge at the pin
+at SS, 4 ps more than A; a top that serves both blocks from one timing
+budget takes the larger of the two figures.
 
 What differs from A:
 
