@@ -29,3 +29,18 @@ msm_slice_b,setup_slack_ns,0.019512
 msm_slice_b,synth_cells,47212
 msm_slice_b,timed_endpoints,79999
 msm_slice_b,wire_length_um,958934
+msm_slice_compact,bench_cycles,6431
+msm_slice_compact,bench_updates_per_kcycle,994
+msm_slice_compact,cell_area_um2,9677.42
+msm_slice_compact,core_area_um2,57726.3
+msm_slice_compact,die_area_um2,59850.3
+msm_slice_compact,excepted_endpoints,394
+msm_slice_compact,exceptions,18
+msm_slice_compact,hold_slack_ns,0.00206
+msm_slice_compact,max_delays_ns,3
+msm_slice_compact,period_ns,1
+msm_slice_compact,power_mw,228.952
+msm_slice_compact,setup_slack_ns,0.039114
+msm_slice_compact,synth_cells,47212
+msm_slice_compact,timed_endpoints,79999
+msm_slice_compact,wire_length_um,947857
