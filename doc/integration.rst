@@ -602,6 +602,17 @@ The ``clk`` inputs need data held up to 221 ps past the edge at the pin
 at SS, 4 ps more than A; a top that serves both blocks from one timing
 budget takes the larger of the two figures.
 
+The derivative's own static IR drop, from its M9 pins to the cells, is
+1.29% on VDD (9.03 mV, worst at ``macro_feed_10``) and 1.10% on VSS
+(7.72 mV), with 229.0 mW on the workload at TT, 177.1 mW of it the
+macros' estimate (sign-off of run 24's final database, recorded as run 25
+in ``runs/README.rst``). Of the specification's 3% per rail, the top's
+grid may therefore take 1.71% on VDD and 1.90% on VSS, against 2.08% on
+each rail for A; a top that serves both blocks from one grid budget takes
+the smaller figure. The same power enters through 19 straps of each
+rail, against A's 21 of VSS and 20 of VDD; whether that alone accounts
+for the higher drop was not analysed.
+
 What differs from A:
 
 * the outline, and with it every pin position and the reserve's pitch;
@@ -610,7 +621,8 @@ What differs from A:
 * the clock tree, built anew by A's stage on the new placement, so its
   insertion delays and the mean arrival at the port registers are the
   derivative's own;
-* the constraints in its views, which are B's.
+* the constraints in its views, which are B's;
+* the IR budget left to the top, 1.71% on VDD against A's 2.08%.
 
 Estimates
 ---------

@@ -274,3 +274,15 @@ that the stage does not have.
      - 0
      - 9,655
      - ``24-compact-b-eco.rst``
+   * - 25
+     - 59de331, derivative, sign-off with ``--record`` on run 24's final
+       database
+     - SIGNOFF PASS; every own check passed; worst pin 98.5 ps at SS on
+       sign-off's extraction; DRC read 122 of 609 windows
+     - +39.1
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 9,677
+     - ``25-compact-signoff.rst``
