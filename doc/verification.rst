@@ -124,6 +124,17 @@ Gate level and layout
   windows was not compared. Markers of the 17 rules
   that stock blocks also break (103,794 on A, 103,489 on B) are counted and
   not judged. ``lvs`` traces the whole GDS.
+* For the compact derivative the deck read 122 of the die's 609 windows
+  in its sign-off (run 25), and 122 more in each of two further runs of
+  ``signoff run --only drc`` on the same GDS with ``--seed 11`` and
+  ``--seed 12`` (run 26), each with no marker in a judged rule (stock-rule
+  markers 90,781, 86,283 and 92,534, in 17, 15 and 17 rules). The three
+  draws are not disjoint: placing each window file by the median centre
+  of its layers' extents puts about 52 to 54 windows of each draw in each
+  other draw, and about 234 distinct windows, under two fifths of the
+  die, in all three together. That placement is an estimate from the
+  files, not a figure of the sign-off command; the rest of the die was
+  not checked.
 * The own four-state reset check (``scripts/check_reset_x.py``) starts the
   synthesis netlist from all X and finds all 7 control outputs known after
   both resets. It runs on the synthesis netlist (Icarus Verilog cannot

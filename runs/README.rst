@@ -286,3 +286,15 @@ that the stage does not have.
      - 0
      - 9,677
      - ``25-compact-signoff.rst``
+   * - 26
+     - 27bc7a4, derivative, ``--only drc`` with ``--seed 11`` and
+       ``--seed 12`` on run 24's GDS
+     - DRC clean on 122 of 609 windows in each draw; about 234 distinct
+       windows with run 25's draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``26-compact-drc-seeds.rst``
