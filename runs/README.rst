@@ -298,3 +298,15 @@ that the stage does not have.
      - 0
      - -
      - ``26-compact-drc-seeds.rst``
+   * - 27
+     - 06675a9, clean clone, ``make signoff`` with ``--release`` on all
+       three levels
+     - SIGNOFF PASS in release mode on B and the derivative, own checks
+       passed; A's run killed for memory and started again on its own
+     - +39.1
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 9,677
+     - ``27-clean-release-signoff.rst``
