@@ -72,8 +72,40 @@ Figures, from ``report.json`` of the run:
        control mutants (90%)
 
 The worst transition figures are the sign-off command's electrical check
-on its own extraction; only the worst pin of each mode and corner is in its
-report, so no longer list of pins was read.
+on its own extraction, which reports only the worst pin of each mode and
+corner. A probe outside the project (OpenROAD on sign-off's copy of the
+final database with its SS SPEF, its SS Liberty files and B's functional
+SDC, run on 2026-12-28) listed the highest pin transitions; its first pin
+and figure are sign-off's. The ten worst at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - transition (ps)
+   * - ``wire33481/A``
+     - 98.47
+   * - ``place15847/A``
+     - 98.07
+   * - ``wire32903/A``
+     - 98.04
+   * - ``_62119_/B``
+     - 98.00
+   * - ``wire32912/A``
+     - 96.74
+   * - ``place15413/A``
+     - 96.73
+   * - ``place16249/A``
+     - 95.88
+   * - ``place15907/A``
+     - 95.81
+   * - ``place20662/A``
+     - 95.52
+   * - ``_69284_/A``
+     - 94.94
+
+Every pin keeps at least 11.5 ps under 110 ps; the next pins lie at about
+94.9 ps. The TT and FF corners were not listed this way.
 
 Own checks
 ----------
