@@ -72,7 +72,15 @@ after the kill. Its result is in the section below.
 Result of A's run
 -----------------
 
-Not finished when this record was written.
+A's release run ended at 18:07 with::
+
+    SIGNOFF PASS msm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check found all 17 figures of run 11's row again (setup
++59.8 ps at SS, hold +12.0 ps at FF, die 69,707 um2). A's own checks then
+passed, and the make ended with status 0 at 18:25. The closing test of
+``make signoff``, that all six status files of the three levels read 0,
+was then run by hand in the clone, and held.
 
 What it decided
 ---------------
@@ -80,8 +88,9 @@ What it decided
 * B and the derivative pass sign-off in release mode from a clean
   checkout, with every own check, and their figures equal the recorded
   ones.
-* The release 1.1 condition of a single ``make signoff`` with SIGNOFF PASS
-  on all three levels is not met by this run: A's level was killed and
-  runs again on its own.
+* All three levels pass sign-off in release mode from a clean checkout,
+  with every own check, and A's and B's databases equal release 1.0's.
+  They did so in one ``make signoff`` for B and the derivative and in a
+  second make of the same recipe for A, not in a single ``make signoff``.
 * Sign-off runs of this size are not started beside other large runs:
   three release runs at five threads each take the machine's memory.

@@ -302,7 +302,8 @@ that the stage does not have.
      - 06675a9, clean clone, ``make signoff`` with ``--release`` on all
        three levels
      - SIGNOFF PASS in release mode on B and the derivative, own checks
-       passed; A's run killed for memory and started again on its own
+       passed; A's run killed for memory, then SIGNOFF PASS in release
+       mode in a make of its level alone
      - +39.1
      - 0
      - +2.1
