@@ -1,0 +1,51 @@
+Run 28: one make signoff of all three levels from a clean checkout
+==================================================================
+
+Run 27 gave SIGNOFF PASS in release mode on all three levels from a clean
+checkout, but A's pass came from a second make after the first was killed
+for memory. Run 28 repeats the whole ``make signoff`` in the same clean
+clone (``/var/cache/figurine-clean``), moved to commit bf0e0f7, with
+nothing else running on the machine. The commits after run 27's 06675a9
+touch only records, documents and the README, which no stage hash reads,
+so every stage's content hash is unchanged and the databases are run 27's.
+
+First attempt: three levels at a time
+-------------------------------------
+
+From 18:50 the clone ran::
+
+    make THREADS=8 SIGNOFF_LEVELS=3 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release signoff
+
+Make rebuilt no stage and started the three release runs side by side at
+five threads each, as in run 27, but this time alone on the machine. The
+machine's used memory, sampled each minute by ``free -m``, rose from
+16,908 MiB at 18:51 to 47,901 MiB of 48,327 MiB at 19:02, with 426 MiB
+available. At 19:03 the kernel's out-of-memory killer ended B's
+sign-off process (12.4 GiB resident); B's log ends in ``Killed`` after its ``crossings`` check, and
+its status was not 0. Each sign-off process holds the design itself (A's
+8.1 GiB and the derivative's 6.9 GiB resident an hour in, B's 12.4 GiB
+when it was killed) and starts timing sessions of about 1.8 GiB each, up
+to its thread count.
+
+B's own checks in that make still ran and passed (16 chains shift, reset
+from X, clock pins within 110 ps in every mode and corner, SLVT and
+hold-buffer shares, utilisation, the M7 reserve, 24 macros and 11,133 flops, latches
+and clock gates at A's places). The make could no longer pass, so it was
+stopped at 19:50, an hour in, with A's and the derivative's runs
+unfinished.
+
+So run 27's kill was not caused by the two DRC runs alone: three release
+runs at five threads each reach the machine's memory on their own, and
+which one the kernel ends depends on timing. The recipe's default,
+``SIGNOFF_LEVELS = 2`` (``mk/signoff.mk``), judges two levels at a time
+for this reason, and run 13 passed with it.
+
+Second attempt: two levels at a time
+------------------------------------
+
+From 19:50 the clone ran the recipe's default of two levels at a time::
+
+    make THREADS=8 SIGNOFF_LEVELS=2 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release signoff
+
+Make started A's and B's release runs first; the derivative's follows when
+one of them ends.
