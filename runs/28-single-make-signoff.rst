@@ -49,3 +49,27 @@ From 19:50 the clone ran the recipe's default of two levels at a time::
 
 Make started A's and B's release runs first; the derivative's follows when
 one of them ends.
+Used memory peaked at 33,753 MiB (19:58) with the two runs side by side.
+
+A and B
+-------
+
+Both release runs ended with SIGNOFF PASS, B's at 21:27 and A's at
+21:31::
+
+    SIGNOFF PASS msm_slice_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each ``record`` check passed its 17 items, every figure of run 11's and
+run 12's rows being found again: setup +59.8 ps (A) and +19.5 ps (B) at
+SS, hold +12.0 ps and +5.0 ps at FF, die 69,707 um2, 994 updates per
+kcycle. The own checks of both levels passed (status 0, B's at 21:45 and
+A's at 21:49): all 16 chains shift, reset from X, clock pins within
+110 ps in every mode and corner, SLVT and hold-buffer shares,
+utilisation, the M7 reserve, and for B the 24 macros and 11,133 flops,
+latches and clock gates at A's master, place and orientation.
+
+The derivative
+--------------
+
+The derivative's release run started at 21:45, when B's level ended.
