@@ -73,3 +73,44 @@ The derivative
 --------------
 
 The derivative's release run started at 21:45, when B's level ended.
+Its release run ended at 23:13 with::
+
+    SIGNOFF PASS msm_slice_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check passed its 17 items, every figure of run 25's row
+being found again: setup +39.1 ps at SS, hold +2.06 ps at FF, die
+59,850 um2 (core 57,726 um2), 994 updates per kcycle. Its DRC read 122 of
+the die's 609 windows, the draw of run 25, with no marker in a judged
+rule. Its own checks passed at 23:24: all 16 chains shift, reset from X,
+clock pins within 110 ps in every mode and corner, SLVT and hold-buffer
+shares, utilisation, and the M7 reserve.
+
+Result
+------
+
+The make ended at 23:25 with status 0, after 3 h 35 min: its closing test,
+that all six status files of the three levels (sign-off and own checks)
+read 0, held. In the minute samples, the used memory stayed at or under 33,753 MiB
+throughout.
+
+After the make, the clone's final databases of all three levels, and A's
+and B's final DEF files and netlists, were compared with the working
+build's with ``md5sum``, and are byte for byte equal; the working build's
+A and B databases are those of release 1.0 (runs 11 and 12), and the
+derivative's is run 24's. The clone's checkout had no local change.
+
+``lock`` is not applicable in a clone, which has no locked files to
+compare with; the working build's runs pass it (runs 11, 12 and 25).
+
+What it decided
+---------------
+
+* One ``make signoff`` with ``--release`` from a clean checkout, commit
+  bf0e0f7, gives SIGNOFF PASS on ``msm_slice``, ``msm_slice_b`` and
+  ``msm_slice_compact``, with every own check of every level passing and
+  every recorded figure found again. Its stages were built from an empty
+  folder by earlier makes in the same clone (run 27's record says which)
+  and kept through the content-hashed build folder, so this make rebuilt
+  none.
+* Three release runs at five threads each do not fit in the machine's
+  memory; two at a time, the recipe's default, peaked at 33.8 GB.

@@ -311,3 +311,16 @@ that the stage does not have.
      - 0
      - 9,677
      - ``27-clean-release-signoff.rst``
+   * - 28
+     - bf0e0f7, clean clone, one ``make signoff`` with ``--release`` on
+       all three levels
+     - three levels at a time: B killed for memory; two at a time: SIGNOFF
+       PASS in release mode on A, B and the derivative in one make, every
+       own check passed, every recorded figure found again
+     - +39.1
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 9,677
+     - ``28-single-make-signoff.rst``
