@@ -119,11 +119,16 @@ Gate level and layout
   12).
 * Sign-off's ``drc`` runs the flow's KLayout deck (258 rules) on a fifth of
   the die's 10 um windows, not on the whole die: 148 of 736 for A (run 11)
-  and for B (run 12), with no marker in a judged rule. The other 588
-  windows of each were not checked, and whether both runs drew the same
-  windows was not compared. Markers of the 17 rules
+  and for B (run 12), with no marker in a judged rule. Markers of the 17 rules
   that stock blocks also break (103,794 on A, 103,489 on B) are counted and
-  not judged. ``lvs`` traces the whole GDS.
+  not judged. ``lvs`` traces the whole GDS. A second draw,
+  ``signoff run --only drc --seed 11`` on A's and on B's released GDS
+  (run 29), read 148 windows of each with no marker in a judged rule
+  (108,758 and 108,320 stock-rule markers in 17 rules). Placing the window
+  files as below puts A's and B's draws on the same windows for a seed,
+  69 windows of the seed-11 draw in the sign-off's draw, and about 224
+  distinct windows of each die, under a third, in the two draws together;
+  the other windows, about 512, were not checked.
 * For the compact derivative the deck read 122 of the die's 609 windows
   in its sign-off (run 25), and 122 more in each of two further runs of
   ``signoff run --only drc`` on the same GDS with ``--seed 11`` and

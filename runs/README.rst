@@ -324,3 +324,15 @@ that the stage does not have.
      - 0
      - 9,677
      - ``28-single-make-signoff.rst``
+   * - 29
+     - d80c5e4, A and B, ``--only drc`` with ``--seed 11`` on the released
+       GDS
+     - DRC clean on 148 of 736 windows in each; about 224 distinct windows
+       with the sign-off's draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``29-ab-drc-seed.rst``
