@@ -417,6 +417,16 @@ where the tree is slowest: data at the pins must stay up to 217 ps past the
 ``clk`` edge at the pin. ``scan_out`` has arcs in the models although the
 functional SDC makes it a false path. The test modes have no model.
 
+The paths inside the block were closed on sign-off's extraction of the
+block alone, with a BUFx2 driving the ``clk`` pin (the SDC's driving
+cell). Their worst hold slack at FF is +12.0 ps in A, +5.0 ps in B and
++2.1 ps in the compact derivative (sign-off, runs 11, 12 and 25 in
+``runs/README.rst``). A top whose clock reaches the pin with another
+transition, or that times the block flat with its own parasitics around
+it, can read that slack a few picoseconds lower. No top was built or
+timed here, so the size of that change for this block is not known; the
+derivative's 2.1 ps leaves the least room.
+
 B stepping
 ----------
 
