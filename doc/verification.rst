@@ -140,6 +140,15 @@ Gate level and layout
   die, in all three together. That placement is an estimate from the
   files, not a figure of the sign-off command; the rest of the die was
   not checked.
+* Run 30 read ten more draws of A's and of B's released GDS (``--seed 12``
+  to ``21``) and four more of the derivative's (``--seed 13`` to ``16``),
+  each with no marker in a judged rule. Placed as above, the draws read
+  about 404 distinct windows of A's 736, 405 of B's and 321 of the
+  derivative's 609. The draw favours windows with standard cells: of the
+  windows that lie at least half over the macros, 23 of 259 in A and B and
+  44 of 267 in the derivative were read, so the routing and the power
+  straps over most of the macros were never checked by the deck, and
+  further draws would add few windows there.
 * The own four-state reset check (``scripts/check_reset_x.py``) starts the
   synthesis netlist from all X and finds all 7 control outputs known after
   both resets. It runs on the synthesis netlist (Icarus Verilog cannot

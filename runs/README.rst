@@ -336,3 +336,15 @@ that the stage does not have.
      - 0
      - -
      - ``29-ab-drc-seed.rst``
+   * - 30
+     - 381926b, A, B and the derivative, ``--only drc`` with ``--seed 12``
+       to ``21`` (A, B) and ``13`` to ``16`` (derivative)
+     - DRC clean on every draw; about 404 of 736 windows of A and 405 of
+       B in 12 draws, 321 of 609 of the derivative in 7
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``30-drc-draws.rst``
