@@ -228,7 +228,8 @@ Clocks
      - 6.18 / 6.36 / 6.63 fF
 
 The two clocks are asynchronous to each other, and the block synchronises
-every crossing itself, so the top needs no relation between them.
+every crossing itself, so the top needs no relation between them beyond
+the core reset's length.
 
 The insertion delay runs from an ideal edge at the clock pin to the clock
 pins of the block's registers (the macros' clock pins are left out), from
@@ -301,7 +302,7 @@ Resets
      - active low, asynchronous; assertion and release both take effect
        two to three ``clk`` cycles after the pin changes, through a
        two-flop synchroniser
-     - 64 ``clk`` cycles with ``clk`` running
+     - 64 ``clk`` cycles and 4 ``hclk`` cycles, with both clocks running
    * - ``hresetn``
      - fabric (``hclk``)
      - active low, released synchronously to ``hclk`` and used directly as

@@ -38,7 +38,8 @@ output and 10 fF on every other output.
      - async
      -
      - west
-     - core reset, active low, at least 64 ``clk`` cycles
+     - core reset, active low, at least 64 ``clk`` cycles and at least 4
+       ``hclk`` cycles, with both clocks running
    * - ``hclk``
      - in
      - 1
@@ -268,8 +269,8 @@ has room and the stream has not yet delivered its ``tlast``, so it is low
 from the cycle after that transfer. With N = 0 it never rises. The source
 must hold ``tvalid`` and the data until the transfer.
 
-After a ``tlast`` error, the points taken before the bad transfer are used,
-and with a scalar error so are the points of the scalars before it.
+After a ``tlast`` error, the points before a bad point and the scalars they
+need, or the scalars before a bad scalar and their points, are used.
 
 Scalar i of a job (from 0) goes with points 26i to 26i+25, point 26i+m taking
 the digit of window m. A correct job has ``tlast`` on scalar N-1 and on point
@@ -293,11 +294,12 @@ bucket 511 first and bucket 0 last, with ``adder_req_drain`` set on all of
 them and ``adder_req_last`` on the last. Drain requests get no result.
 
 While a job is active, the slice checks every cycle that
-``adder_rsp_valid`` is high exactly when a result is due. A missing result
-sets ERR_ADDER and the bucket keeps its old value, and the bucket is free
-again in the cycle its write would have taken. A result that is not due sets
-ERR_ADDER and is dropped. A result while the core is idle is dropped without
-an error, so that the error bits stay still while BUSY is 0.
+``adder_rsp_valid`` is high exactly when a result is due. The check ends with
+the cycle before bucket 0's drain request. A missing result sets ERR_ADDER
+and the bucket keeps its old value, and the bucket may issue again from the
+cycle after its write would have taken, as after a write. A result that is
+not due sets ERR_ADDER and is dropped. A result while the core is idle is
+dropped without an error, so that the error bits stay still while BUSY is 0.
 
 Registers
 ---------
@@ -313,7 +315,7 @@ addresses read as zero and ignore writes, with an OKAY response.
    * - offset
      - name
      - access
-     - reset
+     - after a core reset
      - fields
    * - 0x000
      - START
@@ -329,7 +331,7 @@ addresses read as zero and ignore writes, with an OKAY response.
    * - 0x008
      - SCALARS
      - read, write
-     - none
+     - unchanged
      - bits 23:0 N, the number of scalars of the next job; bits 31:24 read 0
    * - 0x010
      - UPDATES
@@ -342,6 +344,8 @@ addresses read as zero and ignore writes, with an OKAY response.
      - 0
      - cycles the last job spent in its run phase
 
+A fabric reset alone changes no register.
+
 * BUSY is set from the cycle after an accepted START write until the core
   has finished the job (see the start handshake in ``doc/spec.rst``).
 * CORE_RESET is 1 while the fabric side sees the core in reset. It follows
@@ -353,12 +357,17 @@ addresses read as zero and ignore writes, with an OKAY response.
 * With ``test_mode`` at 1 the core reset comes straight from the pin, so the
   stream and adder outputs clear on the first ``clk`` edge after ``rst_n``
   falls.
-* The error bits, UPDATES and RUN_CYCLES belong to the last job, are cleared
-  when the core takes a START, and read as zero while BUSY is 1.
+* The error bits, UPDATES and RUN_CYCLES belong to the last job and are
+  cleared when the core takes a START. They read as zero while BUSY is 1,
+  and from the cycle CORE_RESET reads 1 until the next accepted START. A read
+  that meets a core reset returns the last job's value or zero, never a mix
+  of the two, because the core holds them through the reset.
 * Writes to STATUS, UPDATES and RUN_CYCLES are ignored with an OKAY response.
 * UPDATES counts issued updates, not drain requests. RUN_CYCLES counts the
   run phase including the cycle in which its end is seen, so a job with N = 0
-  gives 1. Both wrap at 2^32.
+  gives 1. If both ``tready`` first rise in cycle r and the first drain
+  request is in cycle d, RUN_CYCLES is d - r - 2. Both counters wrap at
+  2^32.
 
 Where requests meet
 -------------------
@@ -387,18 +396,30 @@ Where requests meet
      - ERROR response, no effect
    * - START or SCALARS write while CORE_RESET is 1
      - ERROR response, no effect
+   * - any transfer whose address phase ends while ``hresetn`` is low
+     - OKAY response, no effect, also from a master that is not in the same
+       reset
+   * - write whose data phase ends while ``hresetn`` is low
+     - a START whose address phase ended before ``hresetn`` fell runs once;
+       a SCALARS write leaves SCALARS unchanged
    * - read of STATUS in the cycle after an accepted START
      - BUSY reads 1
    * - read of a register in the cycle after a write to it
      - returns the new value
    * - a result after a core reset
-     - none arrives, because the neighbour shares ``rst_n``; if one did, it
-       would set ERR_ADDER and be dropped
+     - none arrives, because the neighbour shares ``rst_n``; if one did, the
+       idle core would drop it without an error
    * - ``tlast`` on the wrong transfer, or missing on the last one
-     - the error bit of that stream is set; that transfer and every later
-       one of both streams up to each stream's next ``tlast`` are discarded;
-       the job then drains as usual
+     - the error bit of that stream is set and that transfer is not used;
+       the points before a bad point and the scalars they need, or the
+       scalars before a bad scalar and their points, are used, and every
+       other transfer of both streams up to each stream's next ``tlast`` is
+       discarded; the job then drains as usual
    * - core reset during a job or during the start handshake
-     - the job is aborted, BUSY falls, a later START is accepted
+     - the job is aborted, BUSY falls no earlier than CORE_RESET rises, a
+       later START is accepted
+   * - read of STATUS, UPDATES or RUN_CYCLES that meets a core reset
+     - the last job's value, or the value after the reset in the register
+       table, never a mix
    * - fabric reset during a job or during the start handshake
      - the job, or the accepted start, runs once to its end with BUSY 1

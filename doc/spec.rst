@@ -45,7 +45,7 @@ window holds at most 6 bits, so c_26 is always 0 for any 256-bit scalar.
 Point j of a job takes digit j mod 26 of scalar floor(j / 26).
 
 * A zero digit consumes its point and makes no update.
-* Otherwise the bucket is b = |d| - 1 (0 to 511), the bank is b[0] and the
+* Otherwise the bucket is b = \|d\| - 1 (0 to 511), the bank is b[0] and the
   row is b[8:1]. Interleaving the banks on the low bit keeps the small
   digits of the top window from piling onto one bank.
 * For a negative digit, y is replaced by p - y at ingest (a plain 256-bit
@@ -191,10 +191,13 @@ The identity encoding is (X, Y, ZZ, ZZZ) = (1, 1, 0, 0).
 The job length is N scalars, from the SCALARS register, and 26N points.
 ``tlast`` is checked on every transfer of both streams. A transfer whose
 ``tlast`` disagrees with its position sets an error bit, is not used, and
-ends the use of both streams for this job: each stream is then read and
-discarded up to and including its next transfer with ``tlast`` set, unless it
-has already delivered one. The job then finishes normally, drain included,
-and the error bits tell the host that the buckets are incomplete.
+ends the job's use of both streams, except that the points before a bad
+point and the scalars they need, or the scalars before a bad scalar and
+their points, are still taken and used. Every other transfer up to and
+including each stream's next transfer with ``tlast`` set is read and
+discarded, unless that stream has already delivered one. The job then
+finishes normally, drain included, and the error bits tell the host that the
+buckets are incomplete.
 
 Clocks and resets
 -----------------
@@ -226,15 +229,23 @@ flops take this reset synchronously. Datapath flops have no reset. The stream
 ``tready`` outputs and ``adder_req_valid`` are cleared by the same synchronous
 reset, on the edge at which the logic behind them enters reset, so no port
 takes a transfer while that logic is in reset, and no output changes except
-on a ``clk`` edge. ``rst_n`` must stay low for at least 64 ``clk`` cycles with
-``clk`` running. That covers the synchroniser, the request pipe, the
-neighbour's 48 cycles and the result pipe. The neighbouring adder and the
-aggregation unit share ``rst_n``, so no result from before a reset arrives
-after it.
+on a ``clk`` edge. ``rst_n`` must stay low for at least 64 ``clk`` cycles
+and at least 4 ``hclk`` cycles, with both clocks running. The 64 ``clk``
+cycles cover the synchroniser, the request pipe, the neighbour's 48 cycles
+and the result pipe. The 4 ``hclk`` cycles let the fabric side see the core
+in reset and drop a pending start, and let the core see the request fall
+before its own reset ends, which takes about three cycles of each clock. The
+neighbouring adder and the aggregation unit share ``rst_n``, so no result
+from before a reset arrives after it.
+
+Outside a core reset ``hclk`` may stop. The core runs on, and BUSY and the
+registers follow once ``hclk`` runs again.
 
 ``hresetn`` resets the ``hclk`` domain and is active low. AHB-Lite releases it
 synchronously to ``hclk``, so the domain uses it directly as a synchronous
-reset and takes a transfer in the first cycle after release. It is timed as
+reset and takes a transfer in the first cycle after release. While it is low
+the slave takes no transfer and loads no write data, also from a master that
+is not in the same reset. It is timed as
 an input with the AHB-Lite budget of 1.1 ns against ``hclk``. It must stay
 low for at least 2 ``hclk`` cycles. The job settings register (SCALARS) has
 no reset, so that a fabric reset cannot change the settings under a core
@@ -247,14 +258,17 @@ Outcome of each reset:
 
 * A core reset alone aborts a running job and any start that is in progress.
   The core returns to idle. The fabric side sees the core in reset
-  (STATUS.CORE_RESET), drops a pending start, and BUSY falls. After the reset
+  (STATUS.CORE_RESET), drops a pending start, and BUSY falls, never before
+  CORE_RESET rises. The error bits, UPDATES and RUN_CYCLES read 0 from the
+  cycle that CORE_RESET rises until the next accepted START. After the reset
   the block accepts START again. Both ``tready`` outputs stay low until the
   next job is in its run phase, so the host must restart both stream sources
   at the new job's first transfer.
 * A fabric reset alone leaves a running job untouched, and BUSY reads 1
   from the first cycle after release while the core is active. A start that
   was accepted before the fabric reset still runs exactly once, because
-  ``start_req`` is not cleared by ``hresetn`` (see the start handshake).
+  ``start_req`` is not cleared by ``hresetn`` (see the start handshake). A
+  write whose data phase ends while ``hresetn`` is low changes no register.
 * Both together leave the block idle with BUSY 0.
 
 Start handshake
@@ -271,7 +285,11 @@ The start is a four-phase request and acknowledge between ``hclk`` and
   ``core_active``. One cycle later it sets ``start_ack``.
 * The fabric side clears ``start_req`` when it sees the synchronised
   acknowledge. The core clears ``start_ack`` when it sees the request fall.
-* ``core_active`` falls when the drain ends or when the core is reset.
+* ``core_active`` falls when the drain ends. In a core reset, ``core_active``
+  and ``start_ack`` fall one cycle after ``core_in_reset`` rises. The three
+  levels cross in synchronisers of their own, and this order lets the fabric
+  side see CORE_RESET no later than BUSY falls, whichever value each first
+  stage settles to.
 * While the fabric side sees the core in reset, it holds ``start_req`` low.
 * ``hresetn`` does not clear ``start_req``. Only the acknowledge and the
   synchronised core reset clear it, so a fabric reset in any cycle of the
@@ -281,9 +299,11 @@ The start is a four-phase request and acknowledge between ``hclk`` and
 
 A START or SCALARS write while BUSY is 1 or while the core is in reset gets
 an AHB ERROR response and has no effect. Because SCALARS can only change while
-BUSY is 0, it is stable whenever the core copies it. Error bits and counters
-are held by the core while it is idle and are read by the fabric side only
-while BUSY is 0, so they need no synchroniser of their own.
+BUSY is 0, it is stable whenever the core copies it. The core changes its
+error bits and counters only when it takes a START and while the job runs,
+and holds them through a core reset. The fabric side reads them only while
+BUSY is 0 and it has not seen a core reset since the last accepted START,
+and reads 0 otherwise, so they need no synchroniser of their own.
 
 A STATUS read in the cycle after a START write shows BUSY = 1.
 
@@ -662,4 +682,28 @@ change needs a reason from a timing or sign-off report, a finding in
 and listed here, and the bench, coverage and mutant runs are repeated
 after it.
 
-Changes after the freeze: none.
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - The AHB-Lite slave takes no transfer while ``hresetn`` is low, and a
+       SCALARS data phase that ends in the reset loads nothing.
+     - A START and a SCALARS write made during a fabric reset by a master
+       outside that reset took effect, and a SCALARS write whose data
+       phase met the reset loaded the bus value (bench ``test=fabric_reset``
+       failed on the earlier RTL).
+   * - In a core reset, ``core_active`` and ``start_ack`` fall one cycle
+       after ``core_in_reset`` rises, and the three clk-to-hclk level
+       crossings are bounded to 500 ps.
+     - With the core-reset synchroniser's first stage settling late, STATUS
+       read BUSY 0 with CORE_RESET 0 during an abort (``tb/crossing_tb.sv``
+       and bench ``test=core_reset`` failed on the earlier RTL).
+   * - The core holds its error bits and counters through a core reset, and
+       the fabric side reads them as 0 from the cycle it sees the reset
+       until the next accepted START.
+     - The core reset cleared them while the read path was open
+       (``tb/crossing_tb.sv`` failed on the earlier RTL).

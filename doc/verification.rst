@@ -38,12 +38,20 @@ Verilator on the RTL, from the sign-off bench check (4.6 s together).
      - every register, unmapped and read-only writes, read after write,
        BUSY in the cycle after START, ERROR on START and SCALARS while busy
    * - ``test=core_reset``
-     - ``rst_n`` alone for 64 cycles in mid-traffic and at 18 cycles around
-       the end of a drain, then a job and an access in the first cycle after
+     - a core reset of the idle core after a job with both counters and two
+       error bits set, which then read 0 until the next START; ``rst_n``
+       alone for 64 cycles in mid-traffic, entering the core less than a
+       ``clk`` period before an ``hclk`` edge, with eight STATUS reads that
+       must each show BUSY or CORE_RESET; the same at 18 cycles around the
+       end of a drain, then a job and an access in the first cycle after
        release; ``tready`` low until the next run phase
    * - ``test=fabric_reset``
      - ``hresetn`` alone for 2 cycles mid-job, BUSY from the first cycle
-       after release, a write and a read in that cycle
+       after release, a write and a read in that cycle; START and SCALARS
+       writes from a master outside the reset while ``hresetn`` is low, and
+       a SCALARS data phase that ends in the reset with other data on the
+       bus, each leaving BUSY 0, no job and SCALARS unchanged; a START whose
+       address phase ends on the last edge before the reset runs once
    * - ``test=reset_sweep``
      - each reset alone and both together in each cycle of the start
        handshake; the job runs exactly once or, after a core reset, not at
@@ -57,6 +65,30 @@ Verilator on the RTL, from the sign-off bench check (4.6 s together).
    * - ``test=tready_edge``
      - ``rst_n`` dropped between ``clk`` edges; ``tready`` changes only on an
        edge
+
+Crossing bench
+--------------
+
+The sign-off bench may not look inside the design, so the crossings
+between ``clk`` and ``hclk`` around a core reset are checked by a second
+bench, ``tb/crossing_tb.sv``, which runs the main bench as a child and
+watches the design's internal levels. ``tests/test_crossings.py`` builds it
+with Verilator and runs it once for every bench run, as part of the test
+command. It checks two things:
+
+* The counters and error bits that the read path takes without a
+  synchroniser (``update_count``, ``run_cycles``, ``err_adder`` and the two
+  ``tlast`` error bits) change only on a ``clk`` edge at which the fabric
+  side's BUSY is 1.
+* When the core enters reset during a job less than a ``clk`` period before
+  an ``hclk`` edge, the first stage of the ``core_in_reset`` synchroniser is
+  held at its old value for that one edge, as a late resolution would leave
+  it. From then until the reset's release, BUSY 0 with CORE_RESET 0 must
+  never appear on the fabric side.
+
+The core reset run is made with ``+require_cases`` and fails unless at
+least one first stage was held and one core reset met the idle core with a
+finished job's results (10 holds and 3 such resets).
 
 Coverage and mutants
 --------------------

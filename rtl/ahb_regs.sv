@@ -66,6 +66,8 @@ module ahb_regs (
   assign unused_fields = ^{ahb_haddr[1:0], ahb_htrans[0], ahb_hsize, ahb_hwdata[31:24]};
 
   // ADDRESS PHASE
+  // No transfer is taken while hresetn is low, even from a master that is not
+  // in the same reset.
   logic [9:0] word;
   logic       transfer;
   logic       start_write;
@@ -73,7 +75,7 @@ module ahb_regs (
   logic       write_refused;
 
   assign word = ahb_haddr[11:2];
-  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign transfer = hresetn & ahb_hsel & ahb_hready & ahb_htrans[1];
   assign start_write = transfer & ahb_hwrite & (word == START_WORD);
   assign scalars_write = transfer & ahb_hwrite & (word == SCALARS_WORD);
   assign write_refused = (start_write | scalars_write) & (busy | core_in_reset_synced);
@@ -97,7 +99,8 @@ module ahb_regs (
 
   // SCALARS
   // No reset, so a fabric reset cannot change the settings under a core that
-  // is copying them.
+  // is copying them. A data phase that ends in the reset loads nothing,
+  // because a master in reset drives no valid data.
   logic scalars_pending;
 
   always_ff @(posedge hclk) begin
@@ -109,14 +112,31 @@ module ahb_regs (
   end
 
   always_ff @(posedge hclk) begin
-    if (scalars_pending && ahb_hready) begin
+    if (hresetn && scalars_pending && ahb_hready) begin
       num_scalars <= ahb_hwdata[23:0];
     end
   end
 
+  // RESULTS AFTER A CORE RESET
+  // The core holds its counters and error bits through a core reset, so none
+  // of them changes while the read path is open. They read as 0 from the
+  // cycle the reset is seen here until the next START is taken.
+  logic results_cleared;
+  logic results_hidden;
+
+  always_ff @(posedge hclk) begin
+    if (core_in_reset_synced) begin
+      results_cleared <= 1'b1;
+    end else if (start_write && !write_refused) begin
+      results_cleared <= 1'b0;
+    end
+  end
+
+  assign results_hidden = busy | core_in_reset_synced | results_cleared;
+
   // READ DATA
-  // The counters and error bits come from clk flops that the core holds while
-  // it is idle, so they are sampled only while BUSY is low.
+  // The counters and error bits come from clk flops that change only while a
+  // job is under way, so they are sampled only while BUSY is low.
   logic [31:0] read_value;
   logic [23:0] scalars_value;
 
@@ -124,10 +144,10 @@ module ahb_regs (
 
   always_comb begin
     case (word)
-      STATUS_WORD: read_value = {25'b0, {err_adder, err_scalar_tlast, err_point_tlast} & {3{~busy}}, 2'b0, core_in_reset_synced, busy};
+      STATUS_WORD: read_value = {25'b0, {err_adder, err_scalar_tlast, err_point_tlast} & {3{~results_hidden}}, 2'b0, core_in_reset_synced, busy};
       SCALARS_WORD: read_value = {8'b0, scalars_value};
-      UPDATES_WORD: read_value = update_count & {32{~busy}};
-      RUN_CYCLES_WORD: read_value = run_cycles & {32{~busy}};
+      UPDATES_WORD: read_value = update_count & {32{~results_hidden}};
+      RUN_CYCLES_WORD: read_value = run_cycles & {32{~results_hidden}};
       default: read_value = 32'b0;
     endcase
   end

@@ -199,8 +199,6 @@ module ingest (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       discard <= 1'b0;
-      err_point_tlast <= 1'b0;
-      err_scalar_tlast <= 1'b0;
     end else if (job_start) begin
       discard <= 1'b0;
       err_point_tlast <= 1'b0;

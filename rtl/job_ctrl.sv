@@ -42,15 +42,20 @@ module job_ctrl (
   assign count_zero = count == '0;
 
   // PHASES
+  // The active and acknowledge levels fall only once core_in_reset is high,
+  // one cycle after it rose. The fabric side synchronises the three levels
+  // apart, and this order keeps it from seeing BUSY low before CORE_RESET.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      core_active <= 1'b0;
+    if (core_reset || core_in_reset) begin
+      if (core_in_reset) begin
+        core_active <= 1'b0;
+        start_ack <= 1'b0;
+      end
       clearing <= 1'b0;
       running <= 1'b0;
       draining <= 1'b0;
       flushing <= 1'b0;
       job_start <= 1'b0;
-      start_ack <= 1'b0;
       count <= '0;
     end else begin
       job_start <= take;
@@ -105,11 +110,12 @@ module job_ctrl (
   end
 
   // COUNTERS AND ERRORS
-  // The fabric side samples these without a synchroniser while the core is
-  // idle, so they change only while core_active is high or in reset. Counting
-  // runs a cycle behind its events, and the upper halves take their carry from
-  // a register, so no 32-bit carry chain sits behind the issue decision. Both
-  // settle long before the drain ends.
+  // The fabric side samples these without a synchroniser while it sees the
+  // core idle, so they change only at a job start and while core_active is
+  // high. A core reset holds them, and the fabric side reads them as 0 after
+  // it. Counting runs a cycle behind its events, and the upper halves take
+  // their carry from a register, so no 32-bit carry chain sits behind the
+  // issue decision. Both settle long before the drain ends.
   logic count_issue;
   logic count_running;
   logic update_carry;
@@ -121,9 +127,6 @@ module job_ctrl (
       count_running <= 1'b0;
       update_carry <= 1'b0;
       cycle_carry <= 1'b0;
-      update_count <= '0;
-      run_cycles <= '0;
-      err_adder <= 1'b0;
     end else if (take) begin
       count_issue <= 1'b0;
       count_running <= 1'b0;

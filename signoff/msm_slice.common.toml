@@ -57,7 +57,7 @@ reason = "the start request level of the four-phase handshake, synchronised by u
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_job_ctrl.start_ack_reg", "u_job_ctrl.core_active_reg", "u_job_ctrl.core_in_reset_reg"]
-reason = "acknowledge, active and reset levels of the core, each synchronised into hclk by its own u_sync_* instance in u_ahb_regs"
+reason = "acknowledge, active and reset levels of the core, each synchronised into hclk by its own u_sync_* instance in u_ahb_regs; in a core reset the acknowledge and active levels fall a core cycle after the reset level rises, and the three paths are bounded to half a core period, so for every resolution of the first stages the fabric side sees CORE_RESET no later than BUSY falls"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,7 +67,7 @@ reason = "SCALARS is held while BUSY is set, and the core copies it only when th
 [[crossing]]
 scheme = "qualified"
 from = ["u_job_ctrl.update_count*", "u_job_ctrl.run_cycles*", "u_job_ctrl.err_adder_reg", "u_ingest.err_point_tlast_reg", "u_ingest.err_scalar_tlast_reg"]
-reason = "the counters and error bits are held while the core is idle, and the read data takes them only while BUSY, formed from the synchronised acknowledge and active levels, is clear"
+reason = "the core changes the counters and error bits only when it takes a start and while the job runs, both while the fabric side holds BUSY, and keeps them through a core reset; the read data takes them only while BUSY, formed from the start request and the synchronised acknowledge and active levels, is clear and no core reset has been seen since the last accepted START"
 
 # SCAN
 [[inserted]]
