@@ -18,7 +18,7 @@ Bench runs
 ----------
 
 Each run is one entry of ``design.json`` and has its own watchdog. Times are
-Verilator on the RTL, from the sign-off bench check (4.6 s together).
+Verilator on the RTL, from the sign-off bench check (6.5 s together, run 31).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,8 @@ finished job's results (10 holds and 3 such resets).
 Coverage and mutants
 --------------------
 
-The figures come from the sign-off runs of the final databases, run 11 (A)
-and run 12 (B), which judge the same RTL and bench and agree on every
-figure below.
+The figures come from sign-off's lock, design, bench, coverage and mutants
+checks on the RTL and bench of run 31.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +103,10 @@ figure below.
      - figure
      - bar
    * - lines covered
-     - 99.1% (459 of 463)
+     - 99.1% (460 of 464)
      - 90%
    * - branches covered
-     - 98.9% (174 of 176)
+     - 98.9% (179 of 181)
      - 90%
    * - mutants caught, all modules
      - 29 of 30 (one more set aside by rule)
@@ -133,7 +132,7 @@ the specification allows:
   (``rtl/ingest.sv``). It is equivalent: the flag is also cleared when the
   core takes a START, and ``tready`` stays low until then. Sign-off proves
   it when the proof finishes within its time and lists it as a survivor
-  when it does not, as in runs 11 and 12; the bars hold either way.
+  when it does not, as in runs 11, 12 and 31; the bars hold either way.
 
 The lines of ``job_ctrl`` that carry into the upper halves of UPDATES and
 RUN_CYCLES are not reached, because no run is longer than 65,536 cycles.

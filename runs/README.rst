@@ -348,3 +348,14 @@ that the stage does not have.
      - 0
      - -
      - ``30-drc-draws.rst``
+   * - 31
+     - da3cd8e, A and the derivative from the mended RTL
+     - A: ECO stage, 11 port registers outside the strip, a clock pin at
+       120.8 ps; derivative: routed, ECO stopped
+     - +15.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,613
+     - ``31-mended-rtl-layout.rst``

@@ -93,7 +93,10 @@ set test_changed [read_names $dir/test_changed.txt]
 # CLOCK NETS
 # A clock net whose far load sees more than 100 ps is split as in the tree
 # stage: its loads in two halves across its longer side, each behind a
-# BUFx12f at its centre; a net with one load gets a BUFx12f half way.
+# BUFx12f at its centre. A net with one load, or whose driver stands
+# farther from the centre of its loads than the loads spread, gets one
+# BUFx12f half way instead, because buffers beside the loads would leave
+# the long wire from the driver in place.
 proc centre {iterms} {
   set x 0.0
   set y 0.0
@@ -119,6 +122,28 @@ proc add_buffer {net iterms name location} {
   lassign $location x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
+}
+
+proc load_spread {iterms} {
+  set xs [lmap iterm $iterms {lindex [centre [list $iterm]] 0}]
+  set ys [lmap iterm $iterms {lindex [centre [list $iterm]] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Clock pins over the specification's 110 ps count as misses, so that a
+# round whose routing leaves one is followed by another.
+proc clock_misses {} {
+  set count 0
+  foreach port {clk hclk} {
+    foreach net [clock_tree_nets $port] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta::find_pin [$iterm getName]] slew_max] > 110.0} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
 }
 
 set index 0
@@ -149,9 +174,10 @@ foreach port {clk hclk} {
 foreach item $long {
   lassign $item net driver loads worst
   puts [format "ECO clock net %s: %.1f ps at its far load, %d loads" [$net getName] $worst [llength $loads]]
-  if {[llength $loads] == 1} {
-    lassign [centre [list $driver]] x0 y0
-    lassign [centre $loads] x1 y1
+  lassign [centre [list $driver]] x0 y0
+  lassign [centre $loads] x1 y1
+  set spread [load_spread $loads]
+  if {[llength $loads] == 1 || abs($x1 - $x0) + abs($y1 - $y0) > $spread} {
     add_buffer $net $loads eco_clock_$index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     incr index
     continue
@@ -209,7 +235,7 @@ read_spef -corner slow $dir/$design.spef
 read_spef -corner fast $dir/$design.spef
 eco_figures $report "round $round routed func"
 set file [open $dir/round_$round.rpt w]
-puts $file "func_misses [misses]"
+puts $file "func_misses [expr {[misses] + [clock_misses]}]"
 close $file
 report_backend eco
 report_stage_timing eco

@@ -142,9 +142,11 @@ if {[llength $unplaced] > 0} {
 
 # PORT STRIP
 # The adder-port registers, with the inverters that the QN-only scan flops
-# need, are held in the east strip during global placement.
+# need, are held in the east strip during global placement. The region
+# stops short of the strip's west edge, because the legaliser runs after the
+# region is released and can push a register a site or two to the west.
 set region [odb::dbRegion_create $block port_strip]
-set strip_west [snap_up [expr {$core_ux - $east_strip}] $site_width $core_lx]
+set strip_west [snap_up [expr {$core_ux - $east_strip + $strip_margin}] $site_width $core_lx]
 odb::dbBox_create $region [dbu $strip_west] [dbu $core_ly] [dbu $core_ux] [dbu $core_uy]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region port_strip]

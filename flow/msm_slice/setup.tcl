@@ -43,6 +43,7 @@ set south_band 20.0                   ;# AHB-Lite slave and reset logic below ba
 set retry_pin_channel 10.0            ;# least width, the M7 reserve sets it
 set retry_top_gap 8.0
 set east_strip 25.0
+set strip_margin 2.0                   ;# port registers kept this far inside the strip
 set port_strip_ports adder_*
 set macro_halo 2.0
 
