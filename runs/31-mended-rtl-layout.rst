@@ -67,6 +67,25 @@ Two faults of the flow showed:
   the driver, and the rounds stop on hold and transition misses alone, so
   no third round followed.
 
+A's sign-off
+------------
+
+``make signoff-level LEVEL=a SIGNOFF_FLAGS=--record SIGNOFF_THREADS=5``
+judged A's final database of this run from 21:42::
+
+    SIGNOFF PASS msm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +15.7 ps and hold +2.9 ps, 228.9 mW, die 69,724 um2, 47,165
+synthesis cells, and ``crossings``, ``gatesim`` (20 runs), ``lvs`` and
+``rtl`` passing on the mended RTL. Its figures were written to
+``runs/signoff.csv`` and not committed, because the flow that built this
+database is no longer the project's. Of the own checks, the 16 chains
+shift, the reset from X, the SLVT and hold-buffer shares, the utilisation
+(49.28%) and the M7 reserve pass, and the clock check fails::
+
+    SS func: 13250 clock pins, worst 120.8 ps at eco_clock_4/A (limit 110 ps)
+    FAIL: 2 clock pins over 110.0 ps at SS in func
+
 The derivative
 --------------
 
@@ -87,3 +106,10 @@ What it decided
   stage buffers a clock net half way to its loads when the driver stands
   farther from them than they spread, and counts clock pins over 110 ps as
   misses (``flow/msm_slice/eco.tcl``). Run 32 lays A out with both.
+
+Run 32, A's flow at commit 7e85808 in a clone of its own, reached its ECO
+stage at the end of the session: the first round found three misses (one
+functional, two in the test modes) and split ``clknet_6_4__leaf_clk``
+(195.7 ps, 7 loads); the second routed with +1.8 ps setup and +12.1 ps
+hold at FF on the functional extraction. Its stage had not ended, and no
+level of the mended RTL had been signed off, when the session closed.
