@@ -359,3 +359,14 @@ that the stage does not have.
      - 0
      - 9,613
      - ``31-mended-rtl-layout.rst``
+   * - 32
+     - 7e85808, A with the strip margin and the clock-net ECO
+     - ECO stage, final and GDS: no port register outside the strip, no
+       miss, clock pins at most 95.1 ps; not signed off
+     - +1.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,428
+     - ``32-a-flow-fixes.rst``
