@@ -115,6 +115,66 @@ proc upsize_drivers {path} {
   return $count
 }
 
+# A driver that no ladder holds (a logic gate, a flop, a hold cell) and
+# whose net is still over the limit gets a BUFx4f beside it, which then
+# drives the net. In run 34's first try an AO21x2 left its 27 um
+# net at 116 ps on extraction in every round, since the repair passed the
+# net on its estimate and the ladder does not hold the gate.
+set driver_buffer BUFx4f_ASAP7_75t_L
+
+proc on_ladder {master} {
+  if {![regexp {^([A-Z]+x[0-9a-z]+)_ASAP7_75t_\w+$} $master -> size]} {
+    return 0
+  }
+  foreach ladder $::drive_ladders {
+    if {[lsearch -exact $ladder $size] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_drivers {path} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst b_driver_$index] ne "NULL"} {
+    incr index
+  }
+  set first $index
+  set done {}
+  foreach name [slew_violators $path] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $done [[$driver getInst] getName]]
+        || [on_ladder [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set done [[$driver getInst] getName] 1
+    # The driver moves to a new net of its own, and the buffer drives the
+    # old one, whose extracted wire then still stands for the long route.
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::driver_buffer] b_driver_$index]
+    set stub [odb::dbNet_create $block b_driver_${index}_net]
+    $stub setSigType SIGNAL
+    $driver disconnect
+    $driver connect $stub
+    [lindex [signal_inputs $inst] 0] connect $stub
+    [signal_output $inst] connect $net
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "ECO: $name over the limit, driver [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) buffered by b_driver_$index"
+    incr index
+  }
+  return [expr {$index - $first}]
+}
+
 # START
 if {$step eq "start"} {
   read_kit
@@ -187,15 +247,22 @@ set test_changed [read_names $dir/test_changed.txt]
 # TRANSITIONS AND HOLD
 # The repair runs twice: the second pass sizes the new cells again where
 # legalisation put them, since the nets of moved cells are estimated anew.
+# Hold cells (HB*xp67) serve the hold repair only: they have the weakest
+# drive of the kit, and in run 34's first try one that repair_design took
+# as a repeater left its 29 um net at 125.6 ps on extraction.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set_dont_use [concat $dont_use $frozen_masters]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_design -slew_margin $slew_margin -cap_margin 5
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal
 set moved [legalise_only [concat [lmap inst [changed_since $placed] {$inst getName}] $test_changed]]
+set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin 5
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -setup -skip_buffer_removal
 set upsized [upsize_drivers $dir/violators.rpt]
+set buffered [buffer_drivers $dir/violators.rpt]
 set_dont_use [concat $dont_use $frozen_masters]
 eco_figures $report "round $round repaired func"
 set moved_again [legalise_only [concat [lmap inst [changed_since $placed] {$inst getName}] $test_changed]]
@@ -207,8 +274,8 @@ step_done repair $start
 set cells [concat [lmap inst [changed_since $placed 1] {$inst getName}] $test_changed]
 set nets [reroute_cells $cells $dir]
 set file [open $report a]
-puts $file [format "round %d cells_changed %d upsized %d nets_rerouted %d largest_move_um %.2f" \
-  $round [llength $cells] $upsized $nets $moved]
+puts $file [format "round %d cells_changed %d upsized %d driver_buffers %d nets_rerouted %d largest_move_um %.2f" \
+  $round [llength $cells] $upsized $buffered $nets $moved]
 close $file
 step_done detailed_route $start
 save_stage eco

@@ -27,9 +27,9 @@ start = "build/msm_slice/final/msm_slice.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the B stepping is a timing ECO on the routed A database: cells may be added or resized, and the clock tree, macros, pins and flops stay"
 
-# At most 3% of the A database's standard cells may move: 2,293 of the
-# 76,441 standard cells, taps included and fill not, of the final A
-# database of run 11.
+# At most 3% of the A database's standard cells may move: 2,296 of the
+# 76,539 standard cells, taps included and fill not, of the final A
+# database of run 32.
 [[goal]]
 figure = "cells_moved"
-max = 2293
+max = 2296

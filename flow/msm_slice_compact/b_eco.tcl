@@ -1,10 +1,6 @@
 # B STEPPING ON THE DERIVATIVE
 # Runs B's ECO script, eco/msm_slice_b.tcl, as released, with this level's
 # constraints and procedures of its own, from the reading of runs 22 and 23:
-# - repair_design may not take a hold cell (HB*xp67) as a repeater. These
-#   delay cells have the weakest drive of the kit, and in rounds 2 and 3 of
-#   run 22 a net driven by one read 118.5 and 119.4 ps on extraction after
-#   the repair had estimated it under the limit. Hold repair still uses them.
 # - A net at a pin over the target whose wire goes far round is routed
 #   again alone after the round's reroute. In run 22 the drive ladder
 #   upsized two buffers that drive across bank 1; the reroute of their
@@ -29,16 +25,6 @@ set detour_excess_um 30.0
 
 proc b_procedures {} {
   uplevel #0 {
-    rename repair_design repair_design_with_hold_cells
-
-    proc repair_design {args} {
-      set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
-      set_dont_use $hold_cells
-      set status [catch {uplevel 1 [list repair_design_with_hold_cells {*}$args]} result options]
-      unset_dont_use $hold_cells
-      return -options $options $result
-    }
-
     # Half perimeter of the pins' cells and ports, in um.
     proc pin_span {net} {
       set xs {}
