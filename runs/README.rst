@@ -362,7 +362,7 @@ that the stage does not have.
    * - 32
      - 7e85808, A with the strip margin and the clock-net ECO
      - ECO stage, final and GDS: no port register outside the strip, no
-       miss, clock pins at most 95.1 ps; not signed off
+       miss, clock pins at most 95.1 ps; signed off in run 33
      - +1.8
      - 0
      - +12.1
@@ -370,3 +370,13 @@ that the stage does not have.
      - 0
      - 9,428
      - ``32-a-flow-fixes.rst``
+   * - 33
+     - 86bfd51, sign-off of run 32's A database with ``--record``
+     - SIGNOFF PASS, every own check passing, clock pins at most 95.1 ps
+     - +1.8
+     - 0
+     - +12.1
+     - 0
+     - 0 (sign-off drc, 148 of 736 windows)
+     - 9,449.9
+     - ``33-a-signoff.rst``

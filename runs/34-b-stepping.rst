@@ -1,0 +1,63 @@
+Run 34: B stepping on run 32's A database
+=========================================
+
+``make THREADS=8 b-gds`` in the working build, on the final A database of
+run 32 (the mended RTL), with the B script ``eco/msm_slice_b.tcl``.
+
+First try, at commit 86bfd51
+----------------------------
+
+From 01:54. The A database under B's SDCs, on its own extraction, had 63
+pins over 110 ps, no hold miss at 10 ps of uncertainty (+7.1 ps at FF)
+and +1.8 ps of setup at SS. The stage's report, ``eco.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells changed
+     - setup at SS, routed
+     - hold at FF, routed
+     - pins over 110 ps, routed
+   * - 1
+     - 309 (53 upsized), 538 nets routed again
+     - -0.6 ps
+     - +3.4 ps
+     - 15
+   * - 2
+     - 36 (5 upsized), 65 nets
+     - +7.1 ps
+     - +3.4 ps
+     - 5
+
+After round 2's repair on the estimate, one pin was still over the limit,
+and the five on the extraction were::
+
+    wire36724/A                           110.00  125.61  -15.61 (VIOLATED)
+    wire36725/Y                           110.00  125.47  -15.47 (VIOLATED)
+    place17958/A                          110.00  119.19   -9.19 (VIOLATED)
+    wire28635/A                           110.00  116.01   -6.01 (VIOLATED)
+    wire37222/Y                           110.00  114.65   -4.65 (VIOLATED)
+
+Read on round 2's database:
+
+* ``wire28635/A`` (116.05 ps in round 1, 116.01 in rounds 2 and 3) is
+  driven by ``_44996_``, an AO21x2 27 um away. The repair passes the net
+  on its estimate, and the drive ladder of the script holds only buffers
+  and inverters, so no round changed it.
+* ``wire36725`` is an HB1xp67, a hold cell, that repair_design had taken
+  as a repeater; it drives 29 um to ``wire36724``.
+* ``wire37222`` is a BUFx2 added in round 2 that drives 46 um to
+  ``place17958``; the ladder lifts it once its net reads over the limit.
+
+Round 3's repair again left ``wire28635/A`` at 116.01 ps on the estimate,
+which its reroute could not change, so the try was stopped at 03:45, in
+round 3's detailed route.
+
+Fix (commit 57c62e6): repair_design may not take a hold cell; hold
+repair still does. After the ladder, a driver that no ladder holds and
+whose net is still over the limit moves to a short net of its own, and a
+BUFx4f beside it drives the old net. On round 2's database in a scratch
+session, the step buffered ``_44996_`` and ``wire36725``, the ladder
+lifted ``wire37222``, and no pin was left over 110 ps on the estimate
+(before: 5), with setup and hold unchanged (+7.1 ps, +3.4 ps).
