@@ -66,9 +66,9 @@ First review
      - Every clock net of A is built to 110 ps at SS, set in the SDC with
        ``set_max_transition -clock_path``.
      - own clock-slew script on the final database at SS, TT and FF in
-       every mode (run 11: passes, 94.1 ps at SS on the flow's
-       extraction); the B stepping's sign-off holds every net, clock nets
-       included, to 110 ps (run 12)
+       every mode (run 33: passes, 95.1 ps at SS on sign-off's
+       extraction; run 11 on the earlier RTL: 94.1 ps); the B stepping's
+       sign-off holds every net, clock nets included, to 110 ps (run 12)
    * - The kit's bucket macro model ORs writes.
      - minor
      - Own model with replacing writes in every simulation.
@@ -84,19 +84,20 @@ First review
      - Synchroniser flops (``u_sync_*``) stay out of the chains.
      - sign-off ``crossings`` after layout and the own scan-shift
        simulation through all 16 chains of the final netlist (both pass
-       on run 11)
+       on run 33, and on run 11 of the earlier RTL)
    * - The early macro clock is only about 28 ps at FF.
      - minor
      - The offset is stated at FF and the remaining hold buffers are
        budgeted against B's 10% cap.
      - hold at FF in sign-off and the own hold-buffer share script (run
-       11: hold met, 5.47% of cell area; run 12 for B)
+       33: hold met, 5.04% of cell area; run 11 of the earlier RTL:
+       5.47%; run 12 for B)
    * - The retry macro draws about 5.5 mW, not 2 mW.
      - minor
      - The retry macros' clocks are gated by their enables, and the grid
        near them is sized for 5.5 mW.
-     - sign-off ``ir`` (run 11: 0.92% on each rail, with the macros'
-       power estimated)
+     - sign-off ``ir`` (run 33: 1.06% on VDD and 1.17% on VSS, with the
+       macros' power estimated; run 11 of the earlier RTL: 0.92%)
    * - Vias alone cannot join M6 to M8.
      - minor
      - M7 straps in the two thirds of M7 that are not reserved.
@@ -182,7 +183,7 @@ and one on timing and power.
    * - B's ECO freezes the clock tree, so a clock pin that the tree leaves
        near 110 ps cannot get its 3 ps.
      - minor
-     - The tree is A's stage; run 11's clock pins read 94.1 ps at SS on
+     - The tree is A's stage; run 33's clock pins read 95.1 ps at SS on
        sign-off's extraction. A clock pin over 107 ps is mended in the tree
        stage.
      - own clock transition check on the derivative

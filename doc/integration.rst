@@ -1,7 +1,7 @@
 msm_slice integration notes
 ===========================
 
-``msm_slice`` is handed over as one flat hard block, 223.722 um wide and
+``msm_slice`` is handed over as one flat hard block, 223.776 um wide and
 311.58 um tall, with its signal pins on all four edges, its supply pins on
 M9 and a third of M7 left free for the top's HBM buses. These notes give
 what the chip integrator needs to place, route, power and time it, and a
@@ -9,10 +9,11 @@ section near the end gives the compact derivative. The
 function, ports and registers are in *Figurine-MSM slice specification*
 and *msm_slice interface*.
 
-Every figure below comes from run 11 in ``runs/README.rst`` (built from
-commit 8521e7a), from its final database ``build/msm_slice/final/msm_slice.odb``,
-from the sign-off run of that database, or from the views that
-``make views-a`` wrote from it at commit 9fde990. The timing figures of the
+Every figure below, up to the section on the compact derivative, comes
+from run 32 in ``runs/README.rst`` (the mended RTL, built from commit
+7e85808), from its final database ``build/msm_slice/final/msm_slice.odb``,
+from the sign-off run of that database (run 33), or from the views that
+``make views-a`` wrote from it at commit 463d84d. The timing figures of the
 views are printed by ``scripts/views_summary.py`` from the models and clock
 reports. The B stepping's views are written the same way from its own
 database; the figures here are A's.
@@ -39,14 +40,13 @@ every net to 110 ps.
        obstructions described under Routing over the block
    * - ``msm_slice.v``
      - netlist without fill and tap cells, the same convention as the final
-       stage's netlist (for run 11 the two files are identical)
+       stage's netlist
    * - ``msm_slice_SS.lib``, ``_TT``, ``_FF``
      - timing models in the functional mode, one corner each, with VDD and
        VSS as pg_pins
    * - ``msm_slice_SS.spef``, ``_TT``, ``_FF``
      - parasitics of the kit's RC rules; the kit has one RC set, so the
-       three files carry the same extraction (for run 11 the same as
-       sign-off's, apart from the date in the header)
+       three files carry the same extraction
    * - ``msm_slice_func.sdc``, ``_shift``, ``_capture``
      - each mode's constraints as the timer reads them, written flat, in
        ps; the port delays name a register clock pin near the mean arrival
@@ -75,7 +75,7 @@ Pins
 Pin shapes reach 0.24 um in from the die edge and are as wide as their
 layer's wire (0.024 um on M4 and M5, 0.032 um on M6). Positions are pin
 centres along the edge, from the die's south-west corner (x on the north
-and south edges, y on the east and west edges), from the abstract of run 11.
+and south edges, y on the east and west edges), from the abstract of run 32.
 Each group is spread evenly over its span, bit 0 first, and every pin is
 snapped to its layer's track, so the pitch is a mean.
 
@@ -91,13 +91,13 @@ snapped to its layer's track, so the pitch is a mean.
      - M5
      - ``s_axis_scalar_tvalid``, ``_tready``, ``_tlast``, ``_tdata[0]`` to
        ``[255]``
-     - 4.572 to 66.972
+     - 4.620 to 67.020
      - 0.24
    * - north
      - M5
      - ``s_axis_point_tvalid``, ``_tready``, ``_tlast``, ``_tdata[0]`` to
        ``[511]``
-     - 71.724 to 192.300
+     - 71.724 to 192.348
      - 0.235
    * - east
      - M4 and M6
@@ -123,7 +123,7 @@ snapped to its layer's track, so the pitch is a mean.
        ``ahb_htrans``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
-     - 56.412 to 167.340
+     - 56.412 to 167.388
      - 0.917
    * - west
      - M4
@@ -151,34 +151,34 @@ the block:
      - x from (um)
      - x to (um)
    * - 0
-     - 9.322
-     - 18.643
+     - 9.324
+     - 18.648
    * - 1
-     - 37.287
-     - 46.609
+     - 37.296
+     - 46.620
    * - 2
-     - 65.252
-     - 74.574
+     - 65.268
+     - 74.592
    * - 3
-     - 93.217
-     - 102.539
+     - 93.240
+     - 102.564
    * - 4
-     - 121.183
-     - 130.504
+     - 121.212
+     - 130.536
    * - 5
-     - 149.148
-     - 158.470
+     - 149.184
+     - 158.508
    * - 6
-     - 177.113
-     - 186.435
+     - 177.156
+     - 186.480
    * - 7
-     - 205.079
-     - 214.400
+     - 205.128
+     - 214.452
 
-The stripes stand at a pitch of 27.965 um (the die width over eight) and
-each is a third of it wide, 9.32 um. They cover 34.0% of the core width and
-hold 1,162 of the 3,428 M7 tracks over the core, with no signal wire of the
-block in them (run 11's M7 own check). The view script stops if a supply
+The stripes stand at a pitch of 27.972 um (the die width over eight) and
+each is a third of it wide, 9.324 um. They cover 34.0% of the core width and
+hold 1,168 of the 3,429 M7 tracks over the core, with no signal wire of the
+block in them (run 33's M7 own check). The view script stops if a supply
 strap or via of the block touches them. The top may use them for M7 wires
 only, because M6 and M8 are obstructed beneath and above.
 
@@ -202,11 +202,11 @@ at a 5.4 um pitch and its core grid down to the cell rails.
      - 20
      - 6.96 + 10.8 k, k = 0 to 19
 
-The specification's limit on static IR drop is 3% per rail. Run 11's
+The specification's limit on static IR drop is 3% per rail. Run 33's
 sign-off measured the block's own drop, from these pins to the cells, at
-0.92% on VDD and 0.92% on VSS, with 227.9 mW on the workload at TT (177.0
-mW of it the macros' estimate). The top's grid, up to the M9 pins, may
-therefore take 2.08% on each rail.
+1.06% on VDD (7.43 mV) and 1.17% on VSS (8.17 mV), with 228.2 mW on the
+workload at TT (177.0 mW of it the macros' estimate). The top's grid, up
+to the M9 pins, may therefore take 1.94% on VDD and 1.83% on VSS.
 
 Clocks
 ------
@@ -225,7 +225,7 @@ Clocks
    * - ``hclk``
      - south
      - 2.5 ns in ``func``, 10 ns in ``shift`` and ``capture``
-     - 6.18 / 6.36 / 6.63 fF
+     - 6.46 / 6.64 / 6.92 fF
 
 The two clocks are asynchronous to each other, and the block synchronises
 every crossing itself, so the top needs no relation between them beyond
@@ -233,7 +233,7 @@ the core reset's length.
 
 The insertion delay runs from an ideal edge at the clock pin to the clock
 pins of the block's registers (the macros' clock pins are left out), from
-the views of run 11's final database on their own extraction. The models
+the views of run 32's final database on their own extraction. The models
 fold these delays into their arcs.
 
 .. list-table::
@@ -248,44 +248,44 @@ fold these delays into their arcs.
    * - ``clk``
      - SS
      - 11,065
-     - 266.8
-     - 311.9
-     - 407.1
+     - 300.4
+     - 334.8
+     - 415.1
    * - ``clk``
      - TT
      - 11,065
-     - 203.1
-     - 239.2
-     - 312.2
+     - 229.8
+     - 258.6
+     - 319.5
    * - ``clk``
      - FF
      - 11,065
-     - 167.5
-     - 198.9
-     - 259.4
+     - 190.2
+     - 216.1
+     - 271.5
    * - ``hclk``
      - SS
-     - 66
+     - 67
      - 53.7
-     - 56.3
-     - 58.0
+     - 56.0
+     - 57.4
    * - ``hclk``
      - TT
-     - 66
-     - 41.3
+     - 67
+     - 41.6
      - 43.8
-     - 45.5
+     - 45.2
    * - ``hclk``
      - FF
-     - 66
-     - 34.3
-     - 36.8
-     - 38.6
+     - 67
+     - 34.9
+     - 36.9
+     - 38.4
 
 The constraints put a BUFx2 before each clock pin, and the port budgets
-count from the mean arrival behind it. Run 11's sign-off reports that mean
-as 325.6 ps for ``clk`` and 79.8 ps for ``hclk`` at SS, 248.6 and 58.3 ps
-at TT, and 205.6 and 46.4 ps at FF.
+count from the mean arrival behind it. Run 33's sign-off reports that mean
+as 348.5 ps for ``clk`` and 80.3 ps for ``hclk`` at SS, 268.0 and 58.8 ps
+at TT, and 222.7 and 46.8 ps at FF.
 
 Resets
 ------
@@ -382,16 +382,16 @@ edge at the clock pin.
      - hold SS / TT / FF (ps)
    * - ``adder_rsp_*``
      - ``clk``
-     - -64.4 / -71.2 / -71.7
-     - 217.2 / 170.6 / 147.0
+     - -100.6 / -96.8 / -93.7
+     - 239.8 / 189.8 / 164.3
    * - ``s_axis_*`` inputs
      - ``clk``
-     - 15.1 / -16.2 / -28.9
-     - 213.9 / 170.3 / 147.6
+     - -23.7 / -52.5 / -59.6
+     - 242.1 / 194.0 / 168.4
    * - ``ahb_*`` inputs and ``hresetn``
      - ``hclk``
-     - 298.5 / 205.2 / 154.4
-     - -0.7 / 3.4 / 8.5
+     - 325.7 / 224.8 / 170.9
+     - -3.4 / 1.4 / 7.2
 
 .. list-table::
    :header-rows: 1
@@ -403,26 +403,26 @@ edge at the clock pin.
    * - ``adder_req_*``
      - ``clk``
      - 5 fF
-     - 417.8 to 526.7 / 306.7 to 387.4 / 244.0 to 312.1
+     - 444.6 to 576.9 / 329.0 to 422.6 / 263.6 to 335.8
    * - ``s_axis_*_tready``
      - ``clk``
      - 10 fF
-     - 516.0 to 550.6 / 380.7 to 404.9 / 305.2 to 323.0
+     - 541.3 to 578.6 / 400.9 to 429.1 / 322.2 to 344.6
    * - ``ahb_*`` outputs
      - ``hclk``
      - 10 fF
-     - 211.0 to 268.6 / 148.9 to 188.0 / 114.2 to 142.2
+     - 211.6 to 267.6 / 149.0 to 187.9 / 114.1 to 143.0
 
 Note that the hold requirement of the ``clk`` inputs is largest at SS,
-where the tree is slowest: data at the pins must stay up to 217 ps past the
+where the tree is slowest: data at the pins must stay up to 242 ps past the
 ``clk`` edge at the pin. ``scan_out`` has arcs in the models although the
 functional SDC makes it a false path. The test modes have no model.
 
 The paths inside the block were closed on sign-off's extraction of the
 block alone, with a BUFx2 driving the ``clk`` pin (the SDC's driving
-cell). Their worst hold slack at FF is +12.0 ps in A, +5.0 ps in B and
-+2.1 ps in the compact derivative (sign-off, runs 11, 12 and 25 in
-``runs/README.rst``). A top whose clock reaches the pin with another
+cell). Their worst hold slack at FF is +12.1 ps in A (sign-off, run 33 in
+``runs/README.rst``); in the released B and derivative of the earlier RTL
+it is +5.0 and +2.1 ps (runs 12 and 25). A top whose clock reaches the pin with another
 transition, or that times the block flat with its own parasitics around
 it, can read that slack a few picoseconds lower. No top was built or
 timed here, so the size of that change for this block is not known; the
@@ -431,26 +431,29 @@ derivative's 2.1 ps leaves the least room.
 B stepping
 ----------
 
-The B stepping (run 12) keeps A's outline, pins, pin order, clock tree,
-macros and flops, so everything above holds for B too. Its views, written
-by ``make views-b`` from ``build/msm_slice_b/final/`` at commit 0150b2e,
-were compared with A's by ``scripts/views_summary.py``: the pin
-capacitances are equal; the ``clk`` insertion delay moved by at most 1.6 ps
-(its latest register at SS: 405.5 ps against 407.1 ps), since the rerouted
-data wires beside the tree changed its coupling; every setup, hold and
-clock-to-output figure in the tables above moved by at most 0.1 ps. B's own
-SDCs in ``build/msm_slice_b/views/`` carry its 10 ps hold uncertainty and
-110 ps transition limit. Its models are written from B's functional SDC
-without driving cells; the tool leaves the clock uncertainty out of the
-models, as it leaves out the derates (A's and B's hold figures agree within
-0.1 ps although B's SDC has 10 ps of hold uncertainty and A's 5 ps), so the
-top applies its own.
+The B stepping keeps A's outline, pins, pin order, clock tree, macros and
+flops, so the pin, reserve, supply and reset figures above hold for B too.
+B's own SDCs carry its 10 ps hold uncertainty and 110 ps transition
+limit, and ``make views-b`` writes its views from
+``build/msm_slice_b/final/`` with them. The B of the mended RTL (run 34)
+is not yet signed off, and its views have not been written.
+
+For the released B of the earlier RTL (run 12), the views written at
+commit 0150b2e were compared with that release's A views by
+``scripts/views_summary.py``: the pin capacitances were equal, the ``clk``
+insertion delay moved by at most 1.6 ps, since the rerouted data wires
+beside the tree changed its coupling, and every setup, hold and
+clock-to-output figure moved by at most 0.1 ps. The models are written
+from B's functional SDC without driving cells; the tool leaves the clock
+uncertainty out of the models, as it leaves out the derates (A's and B's
+hold figures agreed within 0.1 ps although B's SDC has 10 ps of hold
+uncertainty and A's 5 ps), so the top applies its own.
 
 Compact derivative
 ------------------
 
 ``msm_slice_compact`` is the same netlist on a smaller block, 207.36 um
-wide and 288.63 um tall (59,850 um2, against 69,707 um2 for A), closed to
+wide and 288.63 um tall (59,850 um2, against 69,724 um2 for A), closed to
 B's limits: 110 ps on every pin and 10 ps of hold uncertainty in every
 mode. Its ports, modes, clocks, edges and the order of its pins are A's,
 and so are the views that ``make views-compact`` writes into
@@ -459,7 +462,12 @@ and so are the views that ``make views-compact`` writes into
 figures below are from its floorplan, which the later stages do not move;
 the clock and port figures are from the views that ``make views-compact``
 wrote from run 24's final database at commit dec58d1, printed by
-``scripts/views_summary.py``.
+``scripts/views_summary.py``. Run 24's database, released as 1.1, is of
+the RTL before the reset-crossing mend (*Figurine-MSM slice
+specification*, "RTL freeze"); the derivative of the mended RTL is not
+finished, so its clock and port figures below are the earlier RTL's, and
+its pin, stripe and strap figures, which come from the outline, hold for
+both.
 
 Each pin group keeps its edge and its share of that edge, so the positions
 scale with the edges:
@@ -610,17 +618,17 @@ The models' worst port figures over every bit of each interface:
      - 211.5 to 274.7 / 149.4 to 192.2 / 114.6 to 145.3
 
 The ``clk`` inputs need data held up to 221 ps past the edge at the pin
-at SS, 4 ps more than A; a top that serves both blocks from one timing
-budget takes the larger of the two figures.
+at SS, against 242 ps for A; a top that serves both blocks from one
+timing budget takes the larger of the two figures.
 
 The derivative's own static IR drop, from its M9 pins to the cells, is
 1.29% on VDD (9.03 mV, worst at ``macro_feed_10``) and 1.10% on VSS
 (7.72 mV), with 229.0 mW on the workload at TT, 177.1 mW of it the
 macros' estimate (sign-off of run 24's final database, recorded as run 25
 in ``runs/README.rst``). Of the specification's 3% per rail, the top's
-grid may therefore take 1.71% on VDD and 1.90% on VSS, against 2.08% on
-each rail for A; a top that serves both blocks from one grid budget takes
-the smaller figure. The same power enters through 19 straps of each
+grid may therefore take 1.71% on VDD and 1.90% on VSS, against 1.94% and
+1.83% for A; a top that serves both blocks from one grid budget takes
+the smaller figure on each rail. The same power enters through 19 straps of each
 rail, against A's 21 of VSS and 20 of VDD; whether that alone accounts
 for the higher drop was not analysed.
 
@@ -633,7 +641,7 @@ What differs from A:
   insertion delays and the mean arrival at the port registers are the
   derivative's own;
 * the constraints in its views, which are B's;
-* the IR budget left to the top, 1.71% on VDD against A's 2.08%.
+* the IR budget left to the top, 1.71% on VDD against A's 1.94%.
 
 Estimates
 ---------
@@ -648,9 +656,12 @@ is an estimate.
    * - view or figure
      - rests on the typical macro view
    * - timing models, all corners
-     - yes: no path from a port reaches a macro (checked at SS in
-       ``func`` on run 8's database; not repeated on run 11's, whose
-       logic is the same), but the ``clk`` tree drives the macros' clock
+     - yes: no path from a port reaches a macro (an OpenSTA probe
+       outside the project on run 32's final database, 2026-12-30, found
+       no unconstrained path from an input to the macros' 3,344 data
+       inputs, nor from their 2,560 outputs to an output, where the same
+       query from the inputs to the registers found paths), but the
+       ``clk`` tree drives the macros' clock
        pins, whose load is the typical one, and the models
        stand for a block whose paths into and out of the macros were
        closed on the typical view
@@ -659,6 +670,6 @@ is an estimate.
    * - SDC views
      - they carry the 10% derate on the macros
    * - IR budget
-     - yes: 177.0 mW of the 227.8 mW is the macros' estimated power
+     - yes: 177.0 mW of the 228.2 mW is the macros' estimated power
    * - GDS, abstract, netlist, SPEF
      - no

@@ -142,17 +142,23 @@ Gate level and layout
 
 * Sign-off's ``gatesim`` runs all ten bench runs on the synthesis netlist
   and on the final netlist, each from three random start states and from
-  all ones; all 20 pass for A (run 11) and for B (run 12).
+  all ones; all 20 pass for A of the current RTL (run 33), and passed for
+  the released A, B and derivative of the earlier RTL (runs 11, 12, 25).
 * ``equiv`` and ``rtl`` prove each final netlist against the synthesis
-  netlist and the RTL (runs 11 and 12).
+  netlist and the RTL (run 33 for A; runs 11, 12 and 25 for the released
+  databases).
 * The own scan-shift check (``scripts/check_scan.py``) shifts a pattern
-  through all 16 chains of each final netlist (11,121 flops; runs 11 and
-  12).
+  through all 16 chains of each final netlist (11,122 flops in run 33;
+  11,121 in runs 11 and 12).
 * Sign-off's ``drc`` runs the flow's KLayout deck (258 rules) on a fifth of
-  the die's 10 um windows, not on the whole die: 148 of 736 for A (run 11)
-  and for B (run 12), with no marker in a judged rule. Markers of the 17 rules
-  that stock blocks also break (103,794 on A, 103,489 on B) are counted and
-  not judged. ``lvs`` traces the whole GDS. A second draw,
+  the die's 10 um windows, not on the whole die: 148 of 736 for A's
+  database of the current RTL (run 33), with no marker in a judged rule
+  and 102,048 markers of the 17 rules that stock blocks also break,
+  counted and not judged; no further draw of that GDS was run. The
+  released databases of the earlier RTL were read as follows: 148 of 736
+  for A (run 11) and for B (run 12), with no marker in a judged rule
+  (103,794 and 103,489 stock-rule markers). ``lvs`` traces the whole GDS.
+  A second draw,
   ``signoff run --only drc --seed 11`` on A's and on B's released GDS
   (run 29), read 148 windows of each with no marker in a judged rule
   (108,758 and 108,320 stock-rule markers in 17 rules). Placing the window

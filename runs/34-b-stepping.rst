@@ -61,3 +61,34 @@ BUFx4f beside it drives the old net. On round 2's database in a scratch
 session, the step buffered ``_44996_`` and ``wire36725``, the ladder
 lifted ``wire37222``, and no pin was left over 110 ps on the estimate
 (before: 5), with setup and hold unchanged (+7.1 ps, +3.4 ps).
+
+Second try, at commit 57c62e6
+-----------------------------
+
+From 03:48, from the start of the stage. ``eco.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells changed
+     - setup at SS, routed
+     - hold at FF, routed
+     - pins over 110 ps, routed
+   * - 1
+     - 309 (53 upsized, 1 driver buffered: ``_44996_``), 539 nets
+     - +5.4 ps
+     - +2.1 ps
+     - 7
+   * - 2
+     - 23 (2 upsized), 41 nets
+     - +8.6 ps
+     - +2.1 ps
+     - 1
+
+Hold is against B's 10 ps of uncertainty. In round 1 the repair used no
+hold cell as a repeater, and the new step buffered the AO21x2 that had
+held ``wire28635/A`` at 116 ps in the first try. After round 2 one pin
+was over the limit on the extraction, ``place17606/A`` at 114.78 ps: a
+BUFx4f, ``wire37221``, drives about 61 um to it, and round 3's repair,
+on its estimate, left no pin over the limit.
