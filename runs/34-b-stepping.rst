@@ -85,10 +85,23 @@ From 03:48, from the start of the stage. ``eco.rpt``:
      - +8.6 ps
      - +2.1 ps
      - 1
+   * - 3
+     - 4, 8 nets
+     - +9.2 ps
+     - +2.1 ps
+     - 0
 
 Hold is against B's 10 ps of uncertainty. In round 1 the repair used no
 hold cell as a repeater, and the new step buffered the AO21x2 that had
 held ``wire28635/A`` at 116 ps in the first try. After round 2 one pin
 was over the limit on the extraction, ``place17606/A`` at 114.78 ps: a
 BUFx4f, ``wire37221``, drives about 61 um to it, and round 3's repair,
-on its estimate, left no pin over the limit.
+on its estimate, left no pin over the limit. Its reroute left no miss in
+any mode, and the stage ended after it at 06:32; fill and the GDS
+followed by 06:33. On the stage's extraction: setup +9.2 ps at SS, hold
++2.1 ps at FF under 10 ps of uncertainty (4 endpoints under 5 ps), no pin
+over 110 ps, clock pins at most 97.3 ps (``clock_split_3_0/A``; 95.1 ps
+in A), no routing marker, 76,826 cells against A's 76,539, cell area
+9,463.0 um2, hold buffers 4,671 (5.03% of cell area, none added by B).
+The ``clk`` arrival at the registers spread over 115.0 ps at SS.
+Its sign-off is run 35.

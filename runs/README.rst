@@ -380,3 +380,15 @@ that the stage does not have.
      - 0 (sign-off drc, 148 of 736 windows)
      - 9,449.9
      - ``33-a-signoff.rst``
+   * - 34
+     - 57c62e6, B stepping on run 32's A database (first try at 86bfd51
+       stopped in round 3)
+     - B ECO stage, final and GDS: 3 rounds, no miss, clock pins at most
+       97.3 ps
+     - +9.2
+     - 0
+     - +2.1 (10 ps uncertainty)
+     - 0
+     - 0
+     - 9,463.0
+     - ``34-b-stepping.rst``
