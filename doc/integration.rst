@@ -435,8 +435,18 @@ The B stepping keeps A's outline, pins, pin order, clock tree, macros and
 flops, so the pin, reserve, supply and reset figures above hold for B too.
 B's own SDCs carry its 10 ps hold uncertainty and 110 ps transition
 limit, and ``make views-b`` writes its views from
-``build/msm_slice_b/final/`` with them. The B of the mended RTL (run 34)
-is not yet signed off, and its views have not been written.
+``build/msm_slice_b/final/`` with them. ``make views-b`` wrote the views
+of run 34's final database at commit 8405273, and
+``scripts/views_summary.py`` compared them with A's above: the ``clk``
+insertion delay is at most 0.6 ps earlier at every corner (its latest
+register at SS: 414.8 ps against 415.1 ps), the ``hclk`` pin capacitance
+differs by 0.01 fF at FF, the ``s_axis_*`` input setup is 5.4 ps smaller
+at TT (-47.1 against -52.5 ps) and 2.9 ps at FF, the ``adder_req_*``
+clock to output reaches 578.8 ps at SS against 576.9 ps (1.3 ps more at
+TT, 0.8 ps at FF), and every other
+setup, hold and clock-to-output figure in the tables above moved by at
+most 0.7 ps. B's data wires were routed again beside A's, which moves
+the coupling on the tree and the port paths.
 
 For the released B of the earlier RTL (run 12), the views written at
 commit 0150b2e were compared with that release's A views by
