@@ -392,3 +392,14 @@ that the stage does not have.
      - 0
      - 9,463.0
      - ``34-b-stepping.rst``
+   * - 35
+     - 8405273, sign-off of run 34's B database with ``--record``
+     - SIGNOFF PASS (``frozen``: no change, 20 cells moved); worst pin
+       109.4 ps at SS
+     - +9.2
+     - 0
+     - +2.1 (10 ps uncertainty)
+     - 0
+     - 0 (sign-off drc, 148 of 736 windows)
+     - 9,485.4
+     - ``35-b-signoff.rst``

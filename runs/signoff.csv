@@ -16,19 +16,19 @@ msm_slice,timed_endpoints,80005
 msm_slice,wire_length_um,968806
 msm_slice_b,bench_cycles,6431
 msm_slice_b,bench_updates_per_kcycle,994
-msm_slice_b,cell_area_um2,9467.46
-msm_slice_b,core_area_um2,67413.5
-msm_slice_b,die_area_um2,69707.3
+msm_slice_b,cell_area_um2,9485.35
+msm_slice_b,core_area_um2,67430.1
+msm_slice_b,die_area_um2,69724.1
 msm_slice_b,excepted_endpoints,394
 msm_slice_b,exceptions,18
-msm_slice_b,hold_slack_ns,0.005035
-msm_slice_b,max_delays_ns,3
+msm_slice_b,hold_slack_ns,0.002099
+msm_slice_b,max_delays_ns,3.5
 msm_slice_b,period_ns,1
-msm_slice_b,power_mw,227.922
-msm_slice_b,setup_slack_ns,0.019512
-msm_slice_b,synth_cells,47212
-msm_slice_b,timed_endpoints,79999
-msm_slice_b,wire_length_um,958934
+msm_slice_b,power_mw,228.18
+msm_slice_b,setup_slack_ns,0.00919
+msm_slice_b,synth_cells,47165
+msm_slice_b,timed_endpoints,80005
+msm_slice_b,wire_length_um,966071
 msm_slice_compact,bench_cycles,6431
 msm_slice_compact,bench_updates_per_kcycle,994
 msm_slice_compact,cell_area_um2,9677.42
