@@ -68,7 +68,8 @@ First review
      - own clock-slew script on the final database at SS, TT and FF in
        every mode (run 33: passes, 95.1 ps at SS on sign-off's
        extraction; run 11 on the earlier RTL: 94.1 ps); the B stepping's
-       sign-off holds every net, clock nets included, to 110 ps (run 12)
+       sign-off holds every net, clock nets included, to 110 ps (run 35;
+       its own clock-slew check: 97.3 ps at SS)
    * - The kit's bucket macro model ORs writes.
      - minor
      - Own model with replacing writes in every simulation.
@@ -91,7 +92,7 @@ First review
        budgeted against B's 10% cap.
      - hold at FF in sign-off and the own hold-buffer share script (run
        33: hold met, 5.04% of cell area; run 11 of the earlier RTL:
-       5.47%; run 12 for B)
+       5.47%; run 35 for B: 5.02%)
    * - The retry macro draws about 5.5 mW, not 2 mW.
      - minor
      - The retry macros' clocks are gated by their enables, and the grid

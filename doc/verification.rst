@@ -195,8 +195,9 @@ Gate level and layout
 * The own frozen-placement check (``scripts/check_frozen_place.tcl``) holds
   every macro, flop and clock gate of B to A's master, place and
   orientation, which sign-off's ``frozen`` check does not do for B, since
-  B keeps ``logic`` and not ``placement``. It passes on run 12's database
-  (24 macros, 11,133 flops and clock gates) and fails on
+  B keeps ``logic`` and not ``placement``. It passes on run 34's database
+  against run 32's (24 macros, 11,134 flops, latches and clock gates; run
+  35) and on run 12's of the earlier RTL (11,133), and fails on
   ``tests/cases/frozen_place``. Its weaknesses: it finds flops by the
   clock pin of their LEF view, it compares placement status only through
   the location, and it loads both routed databases (about 20 s and

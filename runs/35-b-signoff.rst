@@ -63,6 +63,38 @@ pin over 110 ps either; the margin is as thin as release 1.0's B
 Own checks
 ----------
 
-B's own checks started at 08:59, after the sign-off run; at the commit
-that added this record they had not finished, and no own-check figure of
-B is given here.
+B's own checks (``build/ownchecks_b``) started at 08:59, after the
+sign-off run, and ended with status 0 after the commit that added the
+record above; their lines in the make log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS: 16 chains, 11,122 flops, 61 to 738 long, 866 shift cycles
+       simulated on B's final netlist in 169 s, each chain inverting once
+       a flop
+   * - reset from X
+     - PASS: all 7 control outputs known after both resets, on the
+       synthesis netlist (Icarus cannot build the RTL, so only the netlist
+       was simulated)
+   * - clock pins
+     - PASS: 13,192 clock pins, worst 97.3 ps at SS, 93.1 ps at TT,
+       92.2 ps at FF, all at ``clock_split_3_0/A``, the same in ``func``,
+       ``shift`` and ``capture``; limit 110 ps
+   * - SLVT share
+     - PASS: 2,068 of 66,131 standard cells, 3.1% (limit 32%)
+   * - hold-buffer share
+     - PASS: 4,671 cells, 476.4 of 9,485.4 um2 of standard cells, 5.02%
+       (limit 10%)
+   * - utilisation
+     - 49.22%, +2.22 points from the floorplan's start of 47%
+   * - M7 reservation
+     - PASS: 8 stripes cover 33.99% of the core width (target 33.33%),
+       pitch 27.972 um, edge gaps 7.164 um each side; 0 of 70,485 routed
+       signal nets with M7 wires or vias in the reserve
+   * - frozen placement
+     - PASS: 24 macros and 11,134 flops, latches and clock gates keep
+       their master, place and orientation against run 32's A database
