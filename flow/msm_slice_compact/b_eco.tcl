@@ -262,6 +262,121 @@ proc b_procedures {} {
   }
 }
 
+# A load whose pin is still over the target after the drive ladder gets a
+# repeater (BUFx12f) halfway between its driver and itself, which then
+# drives that load alone. In run 36's first try the ladder had taken
+# wire33327 to BUFx24, its top, and the 86 um wire to place16784, across
+# bank 0 from the first pin channel to the third, read 131 ps on
+# extraction in rounds 3 and 4: the repair found the net within the target
+# on its own estimate and added no repeater. The halfway point of that
+# wire lies in the second pin channel.
+set repeater_master BUFx12f_ASAP7_75t_L
+
+proc top_of_ladder {master} {
+  if {![regexp {^([A-Z]+x[0-9a-z]+)_ASAP7_75t_\w+$} $master -> size]} {
+    return 0
+  }
+  foreach ladder $::drive_ladders {
+    if {[lindex $ladder end] eq $size} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_far_loads {path} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst b_repeater_$index] ne "NULL"} {
+    incr index
+  }
+  set first $index
+  foreach name [slew_violators $path] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set net [$load getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$load isOutputSignal]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![top_of_ladder [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::repeater_master] b_repeater_$index]
+    set branch [odb::dbNet_create $block b_repeater_${index}_net]
+    $branch setSigType SIGNAL
+    $load disconnect
+    $load connect $branch
+    [lindex [signal_inputs $inst] 0] connect $net
+    [signal_output $inst] connect $branch
+    lassign [centre [$driver getInst]] x0 y0
+    lassign [centre [$load getInst]] x1 y1
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $inst setPlacementStatus PLACED
+    puts "ECO: $name over the limit behind [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]), repeated by b_repeater_$index"
+    incr index
+  }
+  return [expr {$index - $first}]
+}
+
+# A repair can stop with RSZ-0074 when it builds a net's tree from the
+# global route and that route does not reach every pin of the net. The
+# session reads the extraction over the placement estimate, but by the
+# second repair_design of the func step the repair no longer takes its
+# trees from the placement estimate. A fifth round run on run 36's fourth
+# database for a probe stopped so on net14830 (place14830, a BUFx2 driving
+# 14 loads, whose global route reached 1); with each such net set
+# dont_touch the repair stopped on ten more nets in turn, and with the
+# source of the estimate set to placement again it passed. So on that stop
+# the source is set to placement and the repair runs again, at most three
+# times in a session. A repair that does not stop is left as it is.
+set repair_guard_limit 3
+set repair_guarded 0
+
+proc guarded_repair {command args} {
+  global dir
+  while 1 {
+    set log $dir/repair_guard.log
+    if {![catch {tee -file $log [list b_$command {*}$args]} message options]} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {RSZ-0074\] .*? net '([^']+)'} "$text\n$message" -> name]
+        || $::repair_guarded >= $::repair_guard_limit} {
+      return -options $options $message
+    }
+    incr ::repair_guarded
+    est::set_parasitics_src placement
+    puts "ECO: $command stopped on $name (RSZ-0074); it runs again on the placement estimate"
+  }
+}
+
+foreach command {repair_design repair_timing} {
+  rename $command b_$command
+  proc $command {args} "guarded_repair $command {*}\$args"
+}
+
+# B's script counts the drivers that it buffered into the variable
+# buffered, after the drive ladder; the repeaters go in right after that.
+proc add_repeaters {name1 name2 operation} {
+  global dir round report
+  set count [repeat_far_loads $dir/violators_repeat.rpt]
+  set file [open $report a]
+  puts $file "round $round repeaters $count"
+  close $file
+}
+trace add variable buffered write add_repeaters
+
 # The procedures above replace the shared ones once B's script has read the
 # ECO library and this level's versions of it (run.tcl).
 rename source b_source
