@@ -403,3 +403,15 @@ that the stage does not have.
      - 0 (sign-off drc, 148 of 736 windows)
      - 9,485.4
      - ``35-b-signoff.rst``
+   * - 36
+     - 57c62e6, the derivative of the mended RTL, stages after placement
+       (stopped in the B stage's round 4)
+     - clock tree, route, ECO (2 rounds, no miss), B stage: 1 pin left
+       at 131 ps in rounds 3 and 4
+     - +29.4
+     - 0
+     - +3.1 (10 ps uncertainty)
+     - 0
+     - 0
+     - -
+     - ``36-compact-first-try.rst``
