@@ -415,3 +415,14 @@ that the stage does not have.
      - 0
      - -
      - ``36-compact-first-try.rst``
+   * - 37
+     - b5ed9b4, the derivative's B stage again, with repeaters halfway
+     - B stage round 3: stopped on 2 routing markers at a macro's edge
+       after the nets at them were routed again
+     - -53.3 (after round 2)
+     - -
+     - +3.1 (10 ps uncertainty)
+     - 0
+     - 2
+     - -
+     - ``37-compact-b-repeaters.rst``

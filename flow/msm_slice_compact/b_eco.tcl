@@ -270,6 +270,13 @@ proc b_procedures {} {
 # extraction in rounds 3 and 4: the repair found the net within the target
 # on its own estimate and added no repeater. The halfway point of that
 # wire lies in the second pin channel.
+# A halfway point over a macro, or within its halo, gets no repeater. In
+# run 37, which had no such bar, those repeaters were legalised beside
+# their drivers: on wire27258 to wire27257, 44 um across bank 0,
+# b_repeater_13 stood 4 um from the driver and its net routed 98 um for
+# 40 um between its pins; with b_repeater_3 and b_repeater_10 alike
+# further along, setup at SS fell to -53.3 ps on that path after round 2.
+set repeater_halo_um 3.0
 set repeater_master BUFx12f_ASAP7_75t_L
 
 proc top_of_ladder {master} {
@@ -296,6 +303,15 @@ proc repeat_far_loads {path} {
     incr index
   }
   set first $index
+  set halo [expr {round($::repeater_halo_um * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+      set box [$macro getBBox]
+      lappend macros [$macro getName] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
   foreach name [slew_violators $path] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -310,6 +326,22 @@ proc repeat_far_loads {path} {
     if {$driver eq "" || ![top_of_ladder [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    lassign [centre [$driver getInst]] x0 y0
+    lassign [centre [$load getInst]] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set blocked ""
+    foreach {macro box} $macros {
+      lassign $box xl yl xh yh
+      if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+        set blocked $macro
+        break
+      }
+    }
+    if {$blocked ne ""} {
+      puts "ECO: $name over the limit behind [[$driver getInst] getName]; its halfway point lies at $blocked, no repeater"
+      continue
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::repeater_master] b_repeater_$index]
     set branch [odb::dbNet_create $block b_repeater_${index}_net]
     $branch setSigType SIGNAL
@@ -317,9 +349,7 @@ proc repeat_far_loads {path} {
     $load connect $branch
     [lindex [signal_inputs $inst] 0] connect $net
     [signal_output $inst] connect $branch
-    lassign [centre [$driver getInst]] x0 y0
-    lassign [centre [$load getInst]] x1 y1
-    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     puts "ECO: $name over the limit behind [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]), repeated by b_repeater_$index"
     incr index
