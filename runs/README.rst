@@ -426,3 +426,27 @@ that the stage does not have.
      - 2
      - -
      - ``37-compact-b-repeaters.rst``
+   * - 38
+     - 7c0e1bc, A's run 32 database under ``--release`` in the working
+       build
+     - SIGNOFF FAIL: the timing audit at SS did not finish in 60 min
+       (``sdc``, ``clocks``, ``constrained``, ``exceptions``, ``record``);
+       every other check passed
+     - +1.8
+     - 0
+     - +12.1
+     - 0
+     - 0 (sign-off drc, 148 of 736 windows)
+     - 9,449.9
+     - ``38-a-release-mode.rst``
+   * - 39
+     - 7c0e1bc, the derivative's B stage with repeaters barred over the
+       macros
+     - B stage round 2 at 21:30 (round 1 as run 36's)
+     - +5.8 (after round 1)
+     - 0
+     - +3.1 (10 ps uncertainty)
+     - 0
+     - -
+     - -
+     - ``39-compact-b-third-try.rst``
