@@ -10,7 +10,10 @@ Round 1 matched run 36's first try exactly (1,244 cells changed, 84
 upsized, 1 driver buffered, 2,134 nets routed again; +5.8 ps setup at
 SS, +3.1 ps hold at FF, 70 pins over 110 ps after the route): the nine
 loads that run 37 repeated in round 1 had their halfway points over bank
-1's macros and got no repeater. Round 2 added one repeater.
-
-The run was still in round 2 when this record was written at 21:30; its
-outcome is not known here.
+1's macros and got no repeater. In round 2 only ``place16784/A`` got a
+repeater (``b_repeater_0``, behind ``wire33327``), whose halfway point lies
+in the second pin channel; three other loads were refused one, their
+halfway points being over bank 1. The reroute of 224 nets left no
+routing marker, and four nets over the target taken far round were being
+routed again alone at 22:33, when this record was last written. The
+round's routed figures and the outcome of the stage are not known here.
