@@ -1,5 +1,9 @@
 include = ["signoff/msm_slice.limits.toml", "signoff/msm_slice.common.toml"]
 design = "design.json"
+# The timing audit of this block at SS can outlast a tool's default
+# time-out while another level's stage runs beside it (run 38): every
+# tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/msm_slice/synth/msm_slice.v"

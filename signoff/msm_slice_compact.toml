@@ -1,5 +1,9 @@
 include = ["signoff/msm_slice_compact.limits.toml", "signoff/msm_slice.common.toml"]
 design = "design.json"
+# The timing audit of this block at SS can outlast a tool's default
+# time-out while another level's stage runs beside it (run 38): every
+# tool's time-out is doubled.
+patience = 2
 
 # The derivative is A's synthesis netlist on its own outline, closed by
 # B's ECO script as its last stage.

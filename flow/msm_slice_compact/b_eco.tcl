@@ -25,6 +25,17 @@ set detour_excess_um 30.0
 
 proc b_procedures {} {
   uplevel #0 {
+    # A round counts setup misses too, so that the stage ends only with none
+    # of any kind. B's script counts transition and hold misses alone; on
+    # this level, run 40's third round left none of those, and setup at -3.2
+    # ps at SS in func on one endpoint (adder_req_bucket[210]_reg, behind
+    # buffers of the round's reroute), which only sign-off would have found.
+    proc misses {} {
+      return [expr {[sta::max_slew_violation_count] + [sta::endpoint_violation_count min]
+        + [sta::endpoint_violation_count max]}]
+    }
+
+
     # Half perimeter of the pins' cells and ports, in um.
     proc pin_span {net} {
       set xs {}
