@@ -450,3 +450,27 @@ that the stage does not have.
      - -
      - -
      - ``39-compact-b-third-try.rst``
+   * - 40
+     - 7914e57 (from round 4; 1b110dc before), run 39's B stage taken up
+       again at round 2's func step
+     - rounds 2 and 3 routed; round 3 left one setup miss, which the
+       mended end test counts; round 4 lost with the machine in its
+       reroute
+     - -3.2 (after round 3)
+     - -3.2
+     - +3.1 (10 ps uncertainty)
+     - 0
+     - -
+     - -
+     - ``40-compact-b-resumed.rst``
+   * - 41
+     - 7914e57's sign-off configurations (patience 2), A's run 32
+       database under ``--release`` in the working build
+     - SIGNOFF PASS; every own check passing
+     - +1.8
+     - 0
+     - +12.1
+     - 0
+     - 0 (sign-off drc)
+     - 9,449.9
+     - ``41-a-release-patience.rst``
