@@ -13,20 +13,16 @@ B_SCRIPT ?= eco/msm_slice_b.tcl
 
 b-eco: $(B_BUILD)/eco/$(DESIGN).odb
 
-$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW))
+# flow/lib/b_stage.sh runs the sessions and takes a stage that was cut off
+# up again at its first unfinished round. The stage's database is written
+# in every round, so a stage that was cut off leaves it behind; the marker
+# 'running' makes the next make run the stage again all the same.
+$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(B_BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW)) \
+  $(if $(wildcard $(B_BUILD)/eco/running),FORCE)
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/round_*.rpt $(@D)/detours.rpt
-	ECO_STEP=start $(OPENROAD) $(B_SCRIPT) > $(@D)/start.log 2>&1 || { tail -20 $(@D)/start.log; exit 1; }
-	@for round in $$(seq 1 $(B_ROUNDS)); do \
-	  for step in test func check; do \
-	    echo "B round $$round $$step"; \
-	    ECO_STEP=$$step ECO_ROUND=$$round $(OPENROAD) $(B_SCRIPT) > $(@D)/eco_$${step}_$$round.log 2>&1 \
-	      || { tail -20 $(@D)/eco_$${step}_$$round.log; rm -f $@; exit 1; }; \
-	  done; \
-	  cat $(@D)/round_$$round.rpt; \
-	  if grep -qx "func_misses 0" $(@D)/round_$$round.rpt && grep -qx "test_misses 0" $(@D)/round_$$round.rpt; then exit 0; fi; \
-	done; \
-	echo "B STOP misses remain after $(B_ROUNDS) rounds, see $(@D)/eco.rpt"; rm -f $@; exit 1
+	@touch $(@D)/running
+	flow/lib/b_stage.sh $@ $(B_ROUNDS) "$(OPENROAD)" $(B_SCRIPT) $(filter %.md5,$^) || { rm -f $@; exit 1; }
+	@rm -f $(@D)/running
 
 # Fill and the final views come from the A flow's own script.
 b-final: $(B_BUILD)/final/$(DESIGN).odb
