@@ -17,7 +17,7 @@ b-eco: $(B_BUILD)/eco/$(DESIGN).odb
 # up again at its first unfinished round. The stage's database is written
 # in every round, so a stage that was cut off leaves it behind; the marker
 # 'running' makes the next make run the stage again all the same.
-$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(B_BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW)) \
+$(B_BUILD)/eco/$(DESIGN).odb: $(call pnr_hashes,$(BUILD)/final/$(DESIGN).odb $(sort eco/msm_slice_b.tcl $(B_SCRIPT)) $(B_SDCS) $(PNR_SDCS) $(ROUTE_FLOW) $(ECO_FLOW)) \
   $(if $(wildcard $(B_BUILD)/eco/running),FORCE)
 	@mkdir -p $(@D)
 	@touch $(@D)/running
