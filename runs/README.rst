@@ -474,3 +474,15 @@ that the stage does not have.
      - 0 (sign-off drc)
      - 9,449.9
      - ``41-a-release-patience.rst``
+   * - 42
+     - 7914e57's flow (B stages through ``flow/lib/b_stage.sh``, 65c9496),
+       every level built again in a new working build
+     - A and the derivative to GDS with the earlier runs' figures; B and
+       the derivative's B stage running at the landing
+     - +1.8 (A), +6.2 (derivative's ECO stage)
+     - 0
+     - +12.1 (A), +12.0 (derivative)
+     - 0
+     - 0
+     - 9,427.5 (A)
+     - ``42-rebuild-after-machine-stop.rst``
