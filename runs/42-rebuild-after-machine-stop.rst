@@ -78,10 +78,19 @@ The rounds read so far repeat the earlier runs' exactly
        setup +5.8 ps, hold +3.1 ps, 70 pins over 110 ps
      - the same (runs 36 and 39)
 
-Each finished round's database, extraction and reports were kept in the
-stage's ``resume`` folder, so that a later make takes the stage up at its
-next round. At 10:30 B was in round 2's func step and the derivative in
-round 2's test step. Runs 34 and 40 give what is expected next: B ends
-after round 3 with +9.2 ps, and the derivative reaches round 3 with one
-setup miss of -3.2 ps, which its mended end test counts, so a round 4
-follows.
+   * - B, round 2
+     - 23 cells changed (2 upsized), 41 nets; setup +8.6 ps, hold +2.1
+       ps, 1 pin over 110 ps
+     - the same (run 34)
+   * - B, round 3 (to 11:23)
+     - 4 cells changed, 8 nets; setup +9.2 ps, hold +2.1 ps, no pin over
+       110 ps, no miss in any mode
+     - the same (run 34)
+
+B's stage ended after round 3 (``func_misses 0``, ``test_misses 0``), and
+its fill and GDS stood at 11:26. Each finished round's database,
+extraction and reports were kept in the stage's ``resume`` folder, so
+that a later make takes a stage up at its next round. At 11:30 the
+derivative was in round 2. Run 40 gives what is expected next: round 3
+with one setup miss of -3.2 ps, which the mended end test counts, so a
+round 4 follows.

@@ -477,8 +477,8 @@ that the stage does not have.
    * - 42
      - 7914e57's flow (B stages through ``flow/lib/b_stage.sh``, 65c9496),
        every level built again in a new working build
-     - A and the derivative to GDS with the earlier runs' figures; B and
-       the derivative's B stage running at the landing
+     - A, B and the derivative to GDS with the earlier runs' figures (B:
+       3 rounds, no miss); the derivative's B stage running
      - +1.8 (A), +6.2 (derivative's ECO stage)
      - 0
      - +12.1 (A), +12.0 (derivative)
