@@ -86,11 +86,16 @@ The rounds read so far repeat the earlier runs' exactly
      - 4 cells changed, 8 nets; setup +9.2 ps, hold +2.1 ps, no pin over
        110 ps, no miss in any mode
      - the same (run 34)
+   * - derivative, round 2 (to about 11:55)
+     - 123 cells changed (39 upsized), 224 nets; setup +9.3 ps, hold +3.1
+       ps, 7 pins over 110 ps
+     - the same (run 40)
 
 B's stage ended after round 3 (``func_misses 0``, ``test_misses 0``), and
 its fill and GDS stood at 11:26. Each finished round's database,
 extraction and reports were kept in the stage's ``resume`` folder, so
-that a later make takes a stage up at its next round. At 11:30 the
-derivative was in round 2. Run 40 gives what is expected next: round 3
+that a later make takes a stage up at its next round. At 12:00 the
+derivative had finished round 2 and was in round 3's func step; a later
+make starts from round 3. Run 40 gives what is expected next: round 3
 with one setup miss of -3.2 ps, which the mended end test counts, so a
 round 4 follows.
