@@ -486,3 +486,14 @@ that the stage does not have.
      - 0
      - 9,427.5 (A)
      - ``42-rebuild-after-machine-stop.rst``
+   * - 43
+     - e8b412a, every level built a second time in a new working build
+     - A and the derivative to GDS with run 42's figures; A's sign-off
+       with ``--record``, B's stage and the derivative's B stage running
+     - +1.8 (A), +6.2 (derivative's ECO stage)
+     - 0
+     - +12.1 (A), +12.0 (derivative)
+     - 0
+     - 0
+     - 9,427.5 (A)
+     - ``43-second-rebuild.rst``
