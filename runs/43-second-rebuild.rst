@@ -51,8 +51,9 @@ Sign-off and B stages
 At 20:26 A's sign-off had passed every item up to ``macros`` (lock,
 size, structure, design, bench, coverage, equiv, gatesim, mutants, lvs,
 placement, rtl, crossings, grid, power, parasitics, electrical, corners,
-slack, drc, macros); the timing audit and the items after it were still
-running. B's stage was in round 2; its round 1 repeated run 42's (309 cells
+slack, drc, macros); ``ir`` passed at 6,457 s and ``routing`` at
+6,772 s (21:16), and the timing audit and the items after it were still
+running at 21:19. B's stage was in round 2; its round 1 repeated run 42's (309 cells
 changed, 53 upsized, 1 driver buffered, 539 nets; routed setup +5.4 ps,
 hold +2.1 ps, 7 pins over 110 ps). The derivative's B stage was in
 round 1.
