@@ -45,15 +45,56 @@ Each stage that was read gave the figures of runs 32, 36 and 42:
 
 A's GDS stood at 19:03 (3.5 h after the start), the derivative's at 19:14.
 
-Sign-off and B stages
----------------------
+A's sign-off
+------------
 
-At 20:26 A's sign-off had passed every item up to ``macros`` (lock,
-size, structure, design, bench, coverage, equiv, gatesim, mutants, lvs,
-placement, rtl, crossings, grid, power, parasitics, electrical, corners,
-slack, drc, macros); ``ir`` passed at 6,457 s and ``routing`` at
-6,772 s (21:16), and the timing audit and the items after it were still
-running at 21:19. B's stage was in round 2; its round 1 repeated run 42's (309 cells
-changed, 53 upsized, 1 driver buffered, 539 nets; routed setup +5.4 ps,
-hold +2.1 ps, 7 pins over 110 ps). The derivative's B stage was in
-round 1.
+The last line of ``build/signoff/msm_slice.log`` (19:03 to about 21:44)::
+
+    SIGNOFF PASS msm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote the level's 15 rows
+of ``runs/signoff.csv``. It wrote them unchanged: the file has no
+difference from run 33's rows (setup slack 1.768 ps, hold slack
+12.091 ps, cell area 9,449.9 um2, 228.16 mW, 969 mm of wire, 994
+updates per kcycle, 80,005 timed endpoints). The slowest items were
+``ir`` (6,457 s) and ``routing`` (6,772 s), with B's stage and the
+derivative's B stage running beside the run.
+
+A's own checks after it (``build/ownchecks``, to 22:03) all passed, with
+run 33's figures: the 16 scan chains shift (11,122 flops, 866 cycles,
+188 s); the reset simulation from X ran on the netlist only, since
+Icarus cannot build the RTL, as the check prints; clock slew at most
+95.1 ps at SS, 91.6 ps at TT and 91.0 ps at FF, at
+``macro_relay_11_b/A``; SLVT 3.0% (2,005 of 65,844 cells); hold buffers
+5.04%; utilisation 49.22%; the M7 reserve 33.99% of the core width with
+no signal wire in it.
+
+B stages
+--------
+
+B's stage repeated run 42's three rounds exactly (``eco.rpt``, routed
+figures on the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - this run and run 42
+   * - 1
+     - 309 cells changed (53 upsized, 1 driver buffered), 539 nets; setup
+       +5.4 ps, hold +2.1 ps, 7 pins over 110 ps
+   * - 2
+     - 23 cells changed (2 upsized), 41 nets; setup +8.6 ps, hold +2.1
+       ps, 1 pin over 110 ps
+   * - 3
+     - 4 cells changed, 8 nets; setup +9.2 ps, hold +2.1 ps, no pin over
+       110 ps, no miss in any mode
+
+Its fill and GDS were being written at 22:15, and B's sign-off with
+``--record`` follows them in the same chain of runs.
+
+The derivative's B stage began again from round 1, since its resume
+folder went with run 42's build. Its round 1 repeated runs 36, 39 and 42
+(1,244 cells changed, 84 upsized, 1 driver buffered, 2,134 nets; setup
++5.8 ps, hold +3.1 ps, 70 pins over 110 ps), and it was in round 2 at
+22:15.

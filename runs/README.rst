@@ -488,8 +488,10 @@ that the stage does not have.
      - ``42-rebuild-after-machine-stop.rst``
    * - 43
      - e8b412a, every level built a second time in a new working build
-     - A and the derivative to GDS with run 42's figures; A's sign-off
-       with ``--record``, B's stage and the derivative's B stage running
+     - A and the derivative to GDS with run 42's figures; A: SIGNOFF
+       PASS with ``--record`` (run 33's figures unchanged), every own
+       check passing; B's stage: 3 rounds, no miss; the derivative's B
+       stage running
      - +1.8 (A), +6.2 (derivative's ECO stage)
      - 0
      - +12.1 (A), +12.0 (derivative)
