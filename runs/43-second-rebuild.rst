@@ -90,11 +90,11 @@ figures on the flow's extraction):
      - 4 cells changed, 8 nets; setup +9.2 ps, hold +2.1 ps, no pin over
        110 ps, no miss in any mode
 
-Its fill and GDS were being written at 22:15, and B's sign-off with
+Its fill and GDS were being written at 22:11, and B's sign-off with
 ``--record`` follows them in the same chain of runs.
 
 The derivative's B stage began again from round 1, since its resume
 folder went with run 42's build. Its round 1 repeated runs 36, 39 and 42
 (1,244 cells changed, 84 upsized, 1 driver buffered, 2,134 nets; setup
 +5.8 ps, hold +3.1 ps, 70 pins over 110 ps), and it was in round 2 at
-22:15.
+22:11.
