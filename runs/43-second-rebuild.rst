@@ -90,8 +90,9 @@ figures on the flow's extraction):
      - 4 cells changed, 8 nets; setup +9.2 ps, hold +2.1 ps, no pin over
        110 ps, no miss in any mode
 
-Its fill and GDS were being written at 22:11, and B's sign-off with
-``--record`` follows them in the same chain of runs.
+Its fill and GDS stood at 22:13, when B's sign-off with ``--record``
+(``SIGNOFF_THREADS=8``) began; it was running when this record was
+written, about 1 h 15 min before the session's end.
 
 The derivative's B stage began again from round 1, since its resume
 folder went with run 42's build. Its round 1 repeated runs 36, 39 and 42
