@@ -97,5 +97,7 @@ written, about 1 h 15 min before the session's end.
 The derivative's B stage began again from round 1, since its resume
 folder went with run 42's build. Its round 1 repeated runs 36, 39 and 42
 (1,244 cells changed, 84 upsized, 1 driver buffered, 2,134 nets; setup
-+5.8 ps, hold +3.1 ps, 70 pins over 110 ps), and it was in round 2 at
-22:11.
++5.8 ps, hold +3.1 ps, 70 pins over 110 ps), and so did round 2 (123
+cells changed, 39 upsized, 224 nets; setup +9.3 ps, hold +3.1 ps, 7 pins
+over 110 ps, as in runs 40 and 42). At 23:11 it was in round 3, and B's
+sign-off had passed every item through ``drc``.
